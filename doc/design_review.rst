@@ -1,0 +1,143 @@
+Indus-DFE design review
+=======================
+
+The plan was reviewed before design work by reading alone, against the requirements, in passes that each hunted
+one kind of failure: ordinary operation, limits and mode changes, and budgets. A second reading of the plan added
+the cases S1 to S5. Each row gives the failing case, its severity, the fix now in the specification (or the
+reason for none), and the bench run or flow run that covers it. Bench runs are named by their ``+test`` value.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With h=8, t=(-32,0,32), v=(-48,-16,16,48) and theta=4, symbol 47 decides level 2 (margin 1, alternate 1).
+       Next word x0=-26 gives c[0][2]=0 (margin 2) and c[0][1]=1 (margin 14). The pick changed symbol 0 to
+       level 1 and left symbol 47 at 2, a pair that matches neither hypothesis.
+     - serious
+     - The seam pair is a real pair: a taken pick is forwarded to the previous word and rewrites its symbol 47;
+       symbol 0 then uses the alternate as predecessor. No pick after a gap.
+     - ``seam``
+   * - R2
+     - With symbols 46 and 47 low-margin, pair (46,47) went to a re-estimator while symbol 47 also took part in
+       the next seam pick, and a low-margin symbol 0 could start pair (0,1) that undid the pick.
+     - serious
+     - Fixed pairs (1,2) to (45,46); symbols 0 and 47 belong only to seam pairs; a low-margin seam member is
+       flagged when a gap prevents the pick.
+     - ``overflow``, ``seam``
+   * - R3
+     - A histogram read reaches node k at ring edge r, but the data can reach the ring domain at r+2 at the
+       earliest while the node forwards the frame at r+1, and the ring has no ready.
+     - serious
+     - Every core-domain access is posted, with a ring-side result register and done and error bits.
+     - ``histogram``
+   * - R4
+     - The seam state had no reset, so the first word after reset depended on power-up state (from lp=0 and
+       lp=3, x0=-26 decides 1 and 0).
+     - serious
+     - The seam state resets to level 1, margin 0, alternate 2; the sampler phase and index reset to 0.
+     - every run, from random and all-ones starts at gate level; ``core_reset``
+   * - R5
+     - Lane 0 sends one word and idles. With the feeder valid behind a valid-gated clock the word repeats and the
+       root gates never close; a core reset behind a closed gate never reaches its registers.
+     - serious
+     - Valid bits and control on the free clock, only data registers gated, reset part of every gate enable.
+     - ``idle``, ``core_reset``, four-state reset simulation
+   * - R6
+     - After a completed apply, a ring reset alone cleared req and the core took it as a new apply from a reset
+       shadow; a core reset alone cleared ack, so the ring saw a pending apply that never existed.
+     - serious
+     - Four-phase request acted on only when it rises after the core side's own reset; a ring-domain copy of
+       the core reset ends pending accesses with an error; a falling request never acts.
+     - ``core_reset``, ``ring_reset``
+   * - R7
+     - Counted per symbol, the functions need about 550 logic cells, so the tile comes to about 45,000 cells
+       against the customer's estimate of 27,000.
+     - serious
+     - The plan states its own estimate, fixes the tile width by the 48 columns and sets the height and
+       ``REESTIMATORS`` from the first synthesis.
+     - first synthesis, recorded in the run records
+   * - R8
+     - A decisive re-estimated bit with cost difference 20 and shift 6 gives (20+32)>>6 = 0 while a clean
+       symbol saturates at 7.
+     - minor
+     - Re-estimated and seam-pick LLRs are weighted by the clipped predecessor margin before the shift.
+     - ``overflow``
+   * - R9
+     - A bin saturates only after 2^32 samples, about 15 s of chip time.
+     - minor
+     - Ring preloads of histogram words and of the flag counter, ordered against updates like a clear.
+     - ``saturation``
+   * - R10
+     - Feeder-to-tile paths have no logic; at FF the hold slack is about 0 ps with matched clocks and -40 ps
+       with 40 ps of skew.
+     - minor
+     - Feeder flops within 20 ps of the tile flops they talk to; the top has room for hold and port buffers.
+     - FF hold after the clock tree, flat timing
+   * - R11
+     - The plan's clock split allowed feeders about 50 ps from their clock's mean arrival, where sign-off
+       allows 30 ps on ASAP7.
+     - minor
+     - Port registers within 30 ps of their clock's mean arrival at every corner.
+     - clock check at the top, skew script
+   * - R12
+     - Linear branch distances give the same LLR at y=16 and y=30 for a level-2 symbol.
+     - minor
+     - The specification states the linear metric; the reference model uses it.
+     - every run, bit-exact against the model
+   * - R13
+     - Eight 92 um tiles, four 16 um macro channels and three 10 um plain channels need 830 um, more than the
+       stated 820.
+     - minor
+     - Plain channels of 4 um, die about 840 um wide.
+     - floorplan check of the top
+   * - S1
+     - t=(-16,0,16), v=(-24,-8,8,24), h=4, theta=4. Symbol 47 is truly level 2 with y=3 (lp=2, mp=3, ap=1);
+       symbol 0 is a clean level 3 with x=28. Under ap its margin is 16 against 8 under lp, so a margin compare
+       rewrites symbol 47 to level 1, although the summed distances are 5 for the decided pair and 19 for the
+       alternate.
+     - serious
+     - The pick compares the summed branch distances of the two pair hypotheses (symbol 47's distances are
+       kept in the seam state, symbol 0's per predecessor); ties keep the decided pair.
+     - ``seam``
+   * - S2
+     - A core reset from just after one ring edge to 6 ns lies between two ring edges. The core side resets
+       with the request already high and never acts; the ring copy of the reset never sees it, so the apply
+       stays pending and every later shadow write is refused.
+     - serious
+     - The core reset is stretched to 48 core cycles after its synchronizer releases, more than four ring
+       cycles, and the ring copy is taken from the stretched reset.
+     - ``core_reset``
+   * - S3
+     - h=6, theta=4: symbol 1 is truly level 1 with y=1 (decided 2, margin 1); symbol 2 is truly level 2 with
+       x=2 and decides level 1 with margin 4, not low. The correct pair (1,2) costs 9 against 11, but changes
+       the second symbol, which one reading of "only a low-margin member may change" bars.
+     - serious
+     - The first symbol's alternate needs only the first symbol to be low-margin; the second symbol then takes
+       its candidate under it whatever its own margin.
+     - ``overflow``
+   * - S4
+     - Two core accesses to one lane in consecutive ring cycles: the second arrives while the first handshake
+       is busy, and either is dropped silently or corrupts the held registers, while the result shows done.
+     - minor
+     - A node refuses every command and every shadow or data write while busy, changes nothing and counts the
+       refusal in ``STATUS``.
+     - ``config``, ``histogram``
+   * - S5
+     - A transfer in the cycle after a reset port rises is lost without indication, and because the release is
+       asynchronous the first accepted cycle can vary by one.
+     - minor
+     - Reset-done outputs ``fec_reset_done`` and ``ring_out_reset_done``, registered in their domains; a
+       transfer is accepted exactly in the cycles in which its domain's output is high.
+     - ``core_reset``, ``ring_reset``
+
+One claim of the first pass was checked and found not to hold: the size check does not fail at 40,500 cells,
+because it allows 1.5 times the locked figure of 54,000.
