@@ -1,4 +1,6 @@
+import os
 import random
+import tempfile
 import unittest
 
 import dfe_model as m
@@ -74,6 +76,142 @@ def random_word(generator):
     return [generator.randint(-64, 63) for _ in range(m.SYMBOLS)]
 
 
+def direct_symbol(x, k, config):
+    y = x - config.tap * (2 * k - 3)
+    t0, t1, t2 = config.thresh
+    level = int(y >= t0) + int(y >= t1) + int(y >= t2)
+    d = [abs(y - t) for t in config.thresh]
+    margin, alternate = {
+        0: (d[0], 1),
+        1: (d[0], 0) if d[0] <= d[1] else (d[1], 2),
+        2: (d[1], 1) if d[1] <= d[2] else (d[2], 3),
+        3: (d[2], 2),
+    }[level]
+    distances = [min(abs(y - v), 127) for v in config.target]
+    return {"y": y, "level": level, "margin": min(margin, 31), "alternate": alternate, "bd": distances}
+
+
+def direct_llr(distances, level, bit):
+    gray = [(0, 0), (0, 1), (1, 1), (1, 0)]
+    same = [distances[j] for j in range(4) if gray[j][bit] == gray[level][bit]]
+    other = [distances[j] for j in range(4) if gray[j][bit] != gray[level][bit]]
+    return max(0, min(other) - min(same))
+
+
+def direct_weigh(raw, weight, shift):
+    return min((raw * weight + (2 ** (shift - 1) if shift else 0)) // 2 ** shift, 7)
+
+
+def direct_lane(words, configs, reestimators):
+    # straight from the formulas, word by word, for cross-checking the lane
+    lp, mp, ap, dp, dq, follows = 1, 0, 2, 0, 0, 0
+    records = []
+    previous = None
+    for samples, config in zip(words, configs):
+        if samples is None:
+            if previous is not None:
+                previous["followed"] = False
+            previous = None
+            follows = 0
+            continue
+        theta = config.theta
+        c0 = [direct_symbol(samples[0], k, config) for k in range(4)]
+        consider = follows == 1 and (mp < theta or c0[lp]["margin"] < theta)
+        cost_dec = dp + c0[lp]["bd"][c0[lp]["level"]]
+        cost_alt = dq + c0[ap]["bd"][c0[ap]["level"]]
+        take = consider and cost_alt < cost_dec
+        pred0 = ap if take else lp
+        symbols = [direct_symbol(samples[0], pred0, config)]
+        for n in range(1, 48):
+            symbols.append(direct_symbol(samples[n], symbols[-1]["level"], config))
+        record = {"samples": samples, "config": config, "symbols": symbols, "take": take, "consider": consider,
+                  "diff": cost_dec - cost_alt, "decided0": c0[lp]["level"], "mp": mp, "followed": False,
+                  "rewrite": None}
+        if previous is not None:
+            previous["followed"] = True
+            if take:
+                previous["rewrite"] = (ap, cost_dec - cost_alt)
+        last = symbols[47]
+        lp, mp, ap = last["level"], last["margin"], last["alternate"]
+        dp, dq, follows = last["bd"][lp], last["bd"][ap], 1
+        records.append(record)
+        previous = record
+
+    results = []
+    gray = [(0, 0), (0, 1), (1, 1), (1, 0)]
+    for record in records:
+        config = record["config"]
+        symbols = record["symbols"]
+        theta = config.theta
+        weights = [min(record["mp"], 15)] + [min(symbols[n - 1]["margin"], 15) for n in range(1, 48)]
+        levels = [s["level"] for s in symbols]
+        llr = []
+        for n, s in enumerate(symbols):
+            level = s["level"]
+            if n == 47 and record["rewrite"] is not None:
+                level = record["rewrite"][0]
+            llr.append([direct_weigh(direct_llr(s["bd"], level, bit), weights[n], config.shift[level])
+                        for bit in (0, 1)])
+        if record["take"]:
+            for bit in (0, 1):
+                if gray[levels[0]][bit] != gray[record["decided0"]][bit]:
+                    llr[0][bit] = direct_weigh(record["diff"], weights[0], config.shift[levels[0]])
+        if record["rewrite"] is not None:
+            picked, diff = record["rewrite"]
+            for bit in (0, 1):
+                if gray[picked][bit] != gray[levels[47]][bit]:
+                    llr[47][bit] = direct_weigh(diff, weights[47], config.shift[picked])
+            levels[47] = picked
+        flagged = []
+        low = [s["margin"] < theta for s in symbols]
+        taken = 0
+        for a in range(1, 47, 2):
+            b = a + 1
+            if not (low[a] or low[b]):
+                continue
+            taken += 1
+            if taken > reestimators:
+                flagged += [n for n in (a, b) if low[n]]
+                continue
+            sa, sb = symbols[a], symbols[b]
+            hypotheses = [(sa["bd"][sa["level"]] + sb["bd"][sb["level"]], sa["level"], sb["level"])]
+            if low[a]:
+                under = direct_symbol(record["samples"][b], sa["alternate"], config)
+                hypotheses.append((sa["bd"][sa["alternate"]] + under["bd"][under["level"]],
+                                   sa["alternate"], under["level"]))
+            if low[b]:
+                hypotheses.append((sa["bd"][sa["level"]] + sb["bd"][sb["alternate"]], sa["level"], sb["alternate"]))
+            best = min(hypotheses, key=lambda h: h[0])
+            for n, new in ((a, best[1]), (b, best[2])):
+                for bit in (0, 1):
+                    if gray[new][bit] != gray[levels[n]][bit]:
+                        llr[n][bit] = direct_weigh(hypotheses[0][0] - best[0], weights[n], config.shift[new])
+                levels[n] = new
+        if low[0] and not record["consider"]:
+            flagged.append(0)
+        if low[47] and not record["followed"]:
+            flagged.append(47)
+        for n in flagged:
+            llr[n] = [0, 0]
+        output = [llr[n][0] << 5 | llr[n][1] << 2 | gray[levels[n]][0] << 1 | gray[levels[n]][1] for n in range(48)]
+        results.append((output, len(flagged)))
+    return results
+
+
+def random_config(generator):
+    thresh = sorted(generator.sample(range(-40, 41), 3))
+    if generator.random() < 0.2:
+        generator.shuffle(thresh)
+    return m.Config(
+        tap=generator.randint(-32, 31),
+        thresh=tuple(thresh),
+        target=tuple(generator.randint(-64, 63) for _ in range(4)),
+        shift=tuple(generator.randint(0, 7) for _ in range(4)),
+        theta=generator.randint(0, 31),
+        errshift=generator.randint(0, 7),
+    )
+
+
 class SymbolTerms(unittest.TestCase):
     def test_margin_and_alternate_table(self):
         config = m.Config()
@@ -131,6 +269,15 @@ class SymbolTerms(unittest.TestCase):
 
     def test_package_reestimators(self):
         self.assertEqual(m.package_reestimators("/nonexistent/dfe_pkg.sv"), 6)
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "dfe_pkg.sv")
+            with open(path, "w") as handle:
+                handle.write("package dfe_pkg;\n  localparam int REESTIMATORS = 8;\nendpackage\n")
+            self.assertEqual(m.package_reestimators(path), 8)
+            with open(path, "w") as handle:
+                handle.write("package dfe_pkg;\nendpackage\n")
+            with self.assertRaises(ValueError):
+                m.package_reestimators(path)
 
 
 class SeamCases(unittest.TestCase):
@@ -211,6 +358,25 @@ class SeamCases(unittest.TestCase):
         alone = m.lane_words(words[3:], other)
         self.assertNotEqual(mixed[3].output, alone[0].output)
         self.assertEqual(mixed[4].output, alone[1].output)
+
+    def test_lane_matches_direct_formulas(self):
+        generator = random.Random(2024)
+        for trial in range(12):
+            reestimators = 4 + trial % 7
+            words = []
+            configs = []
+            config = random_config(generator)
+            for _ in range(120):
+                if generator.random() < 0.08:
+                    config = random_config(generator)
+                configs.append(config)
+                if generator.random() < 0.15:
+                    words.append(None)
+                else:
+                    spread = generator.choice((8, 24, 64))
+                    words.append([max(-64, min(63, generator.randint(-spread, spread))) for _ in range(48)])
+            lane = [(word.output, word.flags) for word in m.lane_words(words, configs, reestimators)]
+            self.assertEqual(lane, direct_lane(words, configs, reestimators), trial)
 
 
 class Histogram(unittest.TestCase):
