@@ -1,0 +1,18 @@
+module dfe_sync (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  // no reset: both stages sample the asynchronous signal
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk) begin
+    stage1_q <= async_in;
+    stage2_q <= stage1_q;
+  end
+
+  assign sync_out = stage2_q;
+
+endmodule
