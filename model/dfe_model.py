@@ -421,15 +421,13 @@ def low_margin(candidate, config):
     return candidate.margin < config.theta
 
 
-def soft_output(word, reestimators):
-    config = word.config
-    tables = word.tables
-    levels = list(word.levels)
-    chosen = word.chosen
-    weights = word.weights
-    llr = [list(tables.weighted(chosen[n], weights[n])) for n in range(SYMBOLS)]
+def weighted_llrs(word):
+    return [list(word.tables.weighted(word.chosen[n], word.weights[n])) for n in range(SYMBOLS)]
 
-    # seam pick, symbol 0
+
+def seam_pick_llrs(word, levels, llr):
+    config = word.config
+    weights = word.weights
     pick = word.pick
     if pick.take:
         picked = levels[0]
@@ -437,53 +435,64 @@ def soft_output(word, reestimators):
             if differs:
                 llr[0][bit] = weigh(pick.diff, weights[0], config.shift[picked])
 
-    # seam pick, symbol 47
+    # rewrite of symbol 47 by the next word
     last = SYMBOLS - 1
     following = word.next_pick
     if following is not None and following.take:
         decided = levels[last]
         picked = following.ap
         levels[last] = picked
-        shift = config.shift[picked]
-        raw = raw_llrs(chosen[last].distances, picked)
+        raw = raw_llrs(word.chosen[last].distances, picked)
         differs = differing_bits(picked, decided)
-        llr[last] = [weigh(following.diff if differs[bit] else raw[bit], weights[last], shift)
+        llr[last] = [weigh(following.diff if differs[bit] else raw[bit], weights[last], config.shift[picked])
                      for bit in (0, 1)]
 
-    # re-estimation
+
+def reestimation(word, levels, llr, reestimators):
+    config = word.config
+    chosen = word.chosen
     flagged = set()
-    candidates_seen = 0
+    candidates = 0
     for a, b in fixed_pairs():
         low_a = low_margin(chosen[a], config)
         low_b = low_margin(chosen[b], config)
         if not (low_a or low_b):
             continue
-        candidates_seen += 1
-        if candidates_seen > reestimators:
+        candidates += 1
+        if candidates > reestimators:
             flagged.update(n for n, low in ((a, low_a), (b, low_b)) if low)
             continue
-        new_a, new_b, delta = reestimate_pair(chosen[a], chosen[b], tables)
+        new_a, new_b, delta = reestimate_pair(chosen[a], chosen[b], word.tables)
         for n, new in ((a, new_a), (b, new_b)):
             for bit, differs in enumerate(differing_bits(new, levels[n])):
                 if differs:
-                    llr[n][bit] = weigh(delta, weights[n], config.shift[new])
+                    llr[n][bit] = weigh(delta, word.weights[n], config.shift[new])
             levels[n] = new
+    return flagged
 
-    # flags
-    if low_margin(chosen[0], config) and not pick.consider:
-        flagged.add(0)
-    if seam_flag_last(word):
-        flagged.add(last)
-    for n in flagged:
-        llr[n] = [0, 0]
 
-    word.output = [output_byte(levels[n], llr[n][0], llr[n][1]) for n in range(SYMBOLS)]
-    word.flags = len(flagged)
-    word.flagged = sorted(flagged)
+def seam_flag_first(word):
+    return low_margin(word.chosen[0], word.config) and not word.pick.consider
 
 
 def seam_flag_last(word):
     return low_margin(word.chosen[SYMBOLS - 1], word.config) and not word.followed
+
+
+def soft_output(word, reestimators):
+    levels = list(word.levels)
+    llr = weighted_llrs(word)
+    seam_pick_llrs(word, levels, llr)
+    flagged = reestimation(word, levels, llr, reestimators)
+    if seam_flag_first(word):
+        flagged.add(0)
+    if seam_flag_last(word):
+        flagged.add(SYMBOLS - 1)
+    for n in flagged:
+        llr[n] = [0, 0]
+    word.output = [output_byte(levels[n], llr[n][0], llr[n][1]) for n in range(SYMBOLS)]
+    word.flags = len(flagged)
+    word.flagged = sorted(flagged)
 
 
 # error sampler
@@ -566,7 +575,7 @@ class Lane:
 
 
 def lane_words(words, config=None, reestimators=None):
-    # words one a cycle after a reset, None for a gap; config is one set or one per word
+    # one word a cycle after a reset, None for a gap
     lane = Lane(reestimators)
     config = Config() if config is None else config
     configs = config if isinstance(config, list) else [config] * len(words)

@@ -661,6 +661,30 @@ class Top(unittest.TestCase):
         expected, top = run.run()
         self.assertEqual(top.controls[0].config, new)
 
+    def test_core_reset_ends_busy_command_with_error(self):
+        run = Run(500, 50)
+        run.write(30, 0, m.CMD, m.COMMAND_HIST_READ | 0x20 << 8)
+        run.core_reset(340, 340)
+        run.read(32, 0, m.STATUS)
+        run.read(35, 0, m.STATUS)
+        run.read(40, 0, m.STATUS)
+        run.read(41, 0, m.RESULT)
+        expected, _ = run.run()
+        self.assertEqual(read_back(expected, 32)[0], 0b1001)
+        self.assertEqual(read_back(expected, 35)[0], 0b1110)
+        self.assertEqual(read_back(expected, 40)[0], 0b0110)
+        self.assertEqual(read_back(expected, 41), (0, m.FRAME_MASK))
+
+    def test_ring_reset_drops_frames(self):
+        run = Run(200, 40)
+        for cycle in range(10, 20):
+            run.read(cycle, 9, m.TAP)
+        run.ring_reset(15, 15)
+        expected, _ = run.run()
+        valid = [cycle["valid"] for cycle in expected["ring"]]
+        self.assertEqual(valid[17:30], [0] * 9 + [1, 1, 0, 0])
+        self.assertEqual([cycle["reset_done"] for cycle in expected["ring"][15:20]], [1, 1, 0, 1, 1])
+
     def test_outputs_unknown_before_cycle_4(self):
         expected, _ = Run(60, 10).run()
         self.assertEqual(expected["core"][3]["fec_valid"], None)
