@@ -482,8 +482,9 @@ def write_summary(path, run, stimulus, expected, compares):
     lines = [f"run {run.name}: {run.n_core} core cycles, {run.n_ring} ring cycles"]
     lines.append(f"compares: {compares[0]} lane words, {compares[1]} ring frames")
     words = expected.get("words") or []
-    latencies = sorted({out - inp for _, inp, out in words})
-    lines.append(f"words: {len(words)}, latencies {latencies}")
+    delivered = [(inp, out) for _, inp, out in words if out is not None]
+    latencies = sorted({out - inp for inp, out in delivered})
+    lines.append(f"words: {len(delivered)} delivered, {len(words) - len(delivered)} dropped, latencies {latencies}")
     done = [e.get("fec_reset_done") if e else None for e in expected["core"]]
     rises = [i for i in range(1, len(done)) if done[i] == 1 and done[i - 1] != 1]
     lines.append(f"fec_reset_done rises in cycles {rises}")

@@ -1,6 +1,6 @@
 CORE_CYCLES = 1100
 SEED = 303
-SIGMA = 4.5
+SIGMA = 6.0
 
 
 def build(run):
@@ -21,8 +21,8 @@ def build(run):
     run.poll(cmd2 + 1, 2, 4, result=False)
 
     # a command while the ring side sees the core in reset ends at once with done and error
-    r = run.ring_cycle_after_core(reset_first + 30)
-    cmd5 = run.command(r, 5, "flag_read")
+    edge = run.ring_cycle_after_core(reset_first + 20)
+    cmd5 = run.command(edge - 1 - 5, 5, "flag_read")
     run.poll(cmd5 + 1, 5, 2)
     run.poll(cmd5 + 2, 2, 1, result=False)
 

@@ -14,10 +14,11 @@ def build(run):
     release = run.power_on()
     r = run.ring_ready
 
-    # clear the bins that the reads watch, before any traffic
+    # clear the bins that the reads watch, before any traffic, and raise theta on lane 3 for flags
     for node in (0, 1, 2):
         run.issue(r + node, node, "hist_clear", CENTRE_BIN)
-    start = run.core_cycle_after_ring(r + 14)
+    cycle, ready = run.apply(r + 3, 3, run.config(theta=12))
+    start = max(ready, run.core_cycle_after_ring(r + 14))
 
     # lane 0 samples the one bin every four cycles, lane 1 every twelve, lane 2 every four
     config = run.config_at(0, start)

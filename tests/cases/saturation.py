@@ -45,7 +45,7 @@ def build(run):
     for cycle in range(start, start + 300):
         run.put(0, cycle, centre_word(run, config0))
     run.traffic([2], start, start + 300, 4.5)
-    run.traffic([3], start, start + 30, 3.0)
+    run.traffic([3], start, start + 160, 3.0)
     for cycle in range(start, start + 200):
         run.put(6, cycle, extreme_word(run))
 
@@ -55,7 +55,7 @@ def build(run):
     lone[0] = config4["thresh"][1] - 2
     samples, _ = run.word_from_ys(lone, config4, 1)
     run.put(4, start + 5, samples)
-    run.put(4, start + 250, samples)
+    run.put(4, start + 290, samples)
 
     # reads and preloads in mid-traffic
     r = run.ring_cycle_after_core(start + 20)
@@ -64,9 +64,9 @@ def build(run):
     run.issue(r + 1, 0, "hist_preload", CENTRE_BIN, 0xFFFFFFFD)
     read = run.issue(r + 1, 0, "hist_read", CENTRE_BIN)
     run.result(read, 0)
-    run.issue(r + 2, 3, "flag_preload", 0, 0xFFFFFF00)
     read = run.issue(r + 2, 3, "flag_read")
     run.result(read, 3)
+    run.issue(r + 2, 3, "flag_preload", 0, 0xFFFFF000)
     read = run.issue(r + 3, 4, "flag_read")
     run.result(read, 4)
     run.issue(r + 3, 4, "flag_preload", 0, 0xFFFFFFFD)

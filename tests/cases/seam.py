@@ -20,8 +20,8 @@ def r1_words(run, config, gaps):
             samples, _ = run.word_from_ys(ys, config, 1)
         else:
             # x0=-26: level 0 at margin 2 under lp=2, level 1 at margin 14 under ap=1; the pick takes ap
-            ys[0] = 0
-            samples, _ = run.word_from_ys(ys, config, 1 if follows else 0)
+            ys[0] = config["target"][1 if follows else 0]
+            samples, _ = run.word_from_ys(ys, config, 2)
             samples[0] = -26
         words.append((gap, samples))
     return words

@@ -2,7 +2,7 @@ CORE_CYCLES = 1700
 SEED = 101
 
 # noise of the sustained traffic, in sample units
-SIGMA = 4.5
+SIGMA = 6.0
 LENGTH = 1400
 
 
