@@ -157,15 +157,17 @@ magnitudes are forced to 0, and it adds one to the lane's flag counter. This cov
 - symbol 47 when it is low-margin and its word is not directly followed by a valid word. Its own word's
   ``theta`` decides here.
 
-A seam member whose pair is considered is never flagged, whether or not the pick is taken. The tile reports the
+A seam member of a word that directly follows, or is directly followed by, a valid word is never flagged,
+whether or not the pick is considered or taken. The tile reports the
 number of flagged symbols of each word on ``stat_flags`` with the word.
 
 Error sampler
 ~~~~~~~~~~~~~
 
 A free-running phase counter selects every fourth cycle. In such a cycle, if the word in the sampler's stage is
-valid, one symbol is sampled, at an index that starts at 0 and steps by 13 modulo 48 after each sample. With the
-symbol's decided level ``l`` and equalized sample ``y`` (before any seam pick or re-estimation)::
+valid, one symbol is sampled, at an index that starts at 0 and steps by 13 modulo 48 after each sample. The
+sampler takes the symbol's level ``l`` and equalized sample ``y`` as decide gives them: symbol 0 after its own
+word's pick, symbol 47 before the next word's rewrite, and every symbol before re-estimation::
 
     bin = min(max(((y - v_l) >>> es) + 32, 0), 63)        (>>> is an arithmetic shift)
 
@@ -275,7 +277,10 @@ flag preload    the flag counter loads ``DATA`` plus that cycle's flag count, sa
 histogram       the access is handed to the histogram controller; ``ack`` rises when it ends
 ==============  ==============================================================================
 
-``ack`` falls at the first edge at which ``req_s`` is low. The shadow, the latched command, address and data
+``ack`` rises at the end of an action only while ``req_s`` is high, and falls at the first edge at which
+``req_s`` is low, so ``ack <= req_s and (ack or action ends)``. An access that ends after its request has
+fallen, as after a ring reset, raises no ``ack``. A histogram access is handed over at the edge that ends the
+acting cycle, and the controller can issue it from the next cycle on. The shadow, the latched command, address and data
 are ring-domain registers that hold still while ``req`` is high, and the core side reads them only when it
 acts, two synchronizer stages after ``req`` rose.
 
@@ -314,7 +319,9 @@ at which the word is registered by the output feeder. A read returns the value b
 Resets
 ~~~~~~
 
-Each reset port passes through a two-stage synchronizer in its own domain. Registers use synchronous reset,
+Each reset port passes through a two-stage synchronizer in its own domain. The synchronizers carry no reset,
+except each node's ``ack`` synchronizer, which the ring reset clears, so that a command accepted in the first
+ring cycle after a ring reset never sees an ``ack`` left over from the command that the reset cut. Registers use synchronous reset,
 because ASAP7 scan flops have no asynchronous reset. Valid bits, the seam state, the sampler's phase and index,
 counters, handshake state and every control register are reset. Datapath registers carry no reset and are
 qualified by valid. SRAM contents are not reset.
@@ -333,12 +340,13 @@ internal reset is one cycle later than ``core_reset``.
 
 While ``core_reset`` is high, no ``rx_`` word is accepted, ``fec_valid`` is low, words in flight are dropped,
 the lane configuration registers return to their reset values and load them into the tiles, the flag counters
-clear, the histogram controllers abandon any update or access, and the core side of every handshake returns to
+clear, the histogram controllers abandon any update or access and issue no SRAM access in any cycle in which
+``core_reset`` is high, and the core side of every handshake returns to
 idle with ``ack`` low and ``req_seen`` high. The ring side ends every busy command with done and error, and
 fails new commands the same way, until its copy of ``core_reset`` falls. The ring keeps running.
 
 The ring reset is the synchronizer's output, not stretched. While it is high, no ring frame is accepted, the
-frames in the nodes are dropped, ``ring_out_valid`` is low, and every ring-side register returns to its reset
+frames in the nodes are dropped, ``ring_out_valid`` is low from the next ring cycle on, and every ring-side register returns to its reset
 value: the shadows to the configuration reset values, ``RESULT`` to 0, the state to IDLE with ``req`` low.
 ``ring_out_reset_done`` is its complement. The falling request that a ring reset causes is not an apply, so the
 lanes keep their last applied configuration. The core domain keeps running and finishes any access it has begun.
