@@ -1,0 +1,72 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has a typical view only, so its arcs take 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# shift mode
+# The scan enable is held high, so every scan register takes its chain input.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [get_ports fec_*]
+set_load 5 [get_ports ring_out_*]
+set_load 5 [get_ports scan_out*]
+
+# functional ports
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$core_outside -max 2000 [get_ports rx_*]
+set_input_delay {*}$core_outside -min 0 [get_ports rx_*]
+set_output_delay {*}$core_outside -max 2000 [get_ports fec_*]
+set_output_delay {*}$core_outside -min 0 [get_ports fec_*]
+set_input_delay {*}$ring_outside -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# scan chains
+# Chain 3 holds the ring-domain registers, the other chains the core domain's.
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  if {$chain != 3} {
+    lappend core_chain_inputs "scan_in\[$chain\]"
+    lappend core_chain_outputs "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core_outside -max 2000 [get_ports $core_chain_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_chain_inputs]
+set_output_delay {*}$core_outside -max 2000 [get_ports $core_chain_outputs]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_chain_outputs]
+set_input_delay {*}$ring_outside -max 2000 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[3]}]
+
+# resets
+# Each reset port reaches only its own two-stage synchronizer, so its path is bounded instead of timed to a clock.
+set_max_delay 600 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 600 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# clock domain crossings
+# No chain mixes the clocks. Functional crossings that stay timed under the held enable are bounded as in the
+# functional mode, because the two clocks stay asynchronous.
+set_max_delay 903.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 903.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
