@@ -625,10 +625,6 @@ class HistogramController:
             ended = True
             value = self.reading[0]
             self.reading = None
-        if handed is not None:
-            if self.access is not None:
-                raise RuntimeError("histogram access handed over while one is pending")
-            self.access = handed
         slot = self.update.slot if self.update is not None else None
 
         # ring access in the first free cycle
@@ -642,6 +638,12 @@ class HistogramController:
                 written = (address, 0 if command == COMMAND_HIST_CLEAR else data)
                 self.memory[address] = written[1]
                 ended = True
+
+        # hand-over at this edge, issued from the next cycle on
+        if handed is not None:
+            if self.access is not None:
+                raise RuntimeError("histogram access handed over while one is pending")
+            self.access = handed
 
         # read-modify-write slots
         update = self.update
@@ -841,9 +843,13 @@ class RingNode:
         self.handshake(state, control)
         self.frame = (valid, frame, mask)
 
-    def synchronize(self, control, core_reset):
-        self.ack_stage2 = self.ack_stage1
-        self.ack_stage1 = control.ack
+    def synchronize(self, control, core_reset, ring_reset):
+        if ring_reset:
+            self.ack_stage2 = 0
+            self.ack_stage1 = 0
+        else:
+            self.ack_stage2 = self.ack_stage1
+            self.ack_stage1 = control.ack
         self.core_reset_stage2 = self.core_reset_stage1
         self.core_reset_stage1 = core_reset
 
@@ -963,7 +969,7 @@ class Top:
                 node.clock(incoming, control)
                 incoming = outgoing
         for node, control in zip(self.nodes, self.controls):
-            node.synchronize(control, self.core.core_reset)
+            node.synchronize(control, self.core.core_reset, self.ring.ring_reset)
         self.ring.clock(rst_n)
 
     def core_outputs(self):

@@ -393,12 +393,12 @@ class Histogram(unittest.TestCase):
         return controller.memory, ends
 
     def test_read_in_slot_1_returns_count_before_update(self):
-        memory, ends = self.schedule({5: 10}, {0: (5, None), 2: (None, (m.COMMAND_HIST_READ, 5, 0))})
+        memory, ends = self.schedule({5: 10}, {0: (5, None), 1: (None, (m.COMMAND_HIST_READ, 5, 0))})
         self.assertEqual(ends, [(3, 10)])
         self.assertEqual(memory[5], 11)
 
     def test_clear_in_slot_1_ends_at_written_plus_one(self):
-        memory, ends = self.schedule({5: 10}, {0: (5, None), 2: (None, (m.COMMAND_HIST_CLEAR, 5, 0))})
+        memory, ends = self.schedule({5: 10}, {0: (5, None), 1: (None, (m.COMMAND_HIST_CLEAR, 5, 0))})
         self.assertEqual(ends, [(2, None)])
         self.assertEqual(memory[5], 1)
 
@@ -407,8 +407,8 @@ class Histogram(unittest.TestCase):
         self.assertEqual((memory[5], memory[6]), (11, 77))
 
     def test_update_after_write_counts_from_written_value(self):
-        memory, ends = self.schedule({}, {0: (5, (m.COMMAND_HIST_PRELOAD, 5, 40))})
-        self.assertEqual(ends, [(0, None)])
+        memory, ends = self.schedule({}, {0: (None, (m.COMMAND_HIST_PRELOAD, 5, 40)), 1: (5, None)})
+        self.assertEqual(ends, [(1, None)])
         self.assertEqual(memory[5], 41)
 
     def test_access_waits_for_free_cycle(self):
@@ -424,7 +424,7 @@ class Histogram(unittest.TestCase):
         self.assertEqual(memory[5], top)
 
     def test_unknown_bin_stays_unknown(self):
-        memory, ends = self.schedule({}, {0: (5, None), 6: (None, (m.COMMAND_HIST_READ, 5, 0))}, cycles=9)
+        memory, ends = self.schedule({}, {0: (5, None), 5: (None, (m.COMMAND_HIST_READ, 5, 0))}, cycles=9)
         self.assertIsNone(memory[5])
         self.assertEqual(ends, [(7, None)])
 
