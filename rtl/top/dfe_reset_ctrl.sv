@@ -17,8 +17,6 @@ module dfe_reset_ctrl (
   logic [5:0] count_q;
   logic       core_reset_q;
   logic       reset_done_q;
-  logic       ring_reset_q;
-  logic       ring_reset_done_q;
 
   // core reset stretch
   dfe_sync u_core_sync (
@@ -47,20 +45,15 @@ module dfe_reset_ctrl (
   assign core_reset     = core_reset_q;
   assign fec_reset_done = reset_done_q;
 
-  // ring reset
+  // ring reset, the synchronizer's output without a stretch
   dfe_sync u_ring_sync (
     .clk      (ring_clk),
     .async_in (ring_rst_n),
     .sync_out (ring_port_high)
   );
 
-  always_ff @(posedge ring_clk) begin
-    ring_reset_q      <= !ring_port_high;
-    ring_reset_done_q <= ring_port_high;
-  end
-
-  assign ring_reset          = ring_reset_q;
-  assign ring_out_reset_done = ring_reset_done_q;
+  assign ring_reset          = !ring_port_high;
+  assign ring_out_reset_done = ring_port_high;
 
   // core reset seen by the ring
   dfe_sync u_core_reset_sync (
