@@ -1,16 +1,23 @@
 module dfe_sync (
   input  logic clk,
+  input  logic clear,
   input  logic async_in,
   output logic sync_out
 );
 
-  // no reset: both stages sample the asynchronous signal
+  // no reset, as both stages sample the asynchronous signal; clear is tied low except on a node's ack
   logic stage1_q;
   logic stage2_q;
 
   always_ff @(posedge clk) begin
-    stage1_q <= async_in;
-    stage2_q <= stage1_q;
+    if (clear) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end
+    else begin
+      stage1_q <= async_in;
+      stage2_q <= stage1_q;
+    end
   end
 
   assign sync_out = stage2_q;

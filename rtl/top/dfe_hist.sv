@@ -40,25 +40,25 @@ module dfe_hist (
     end
   end
 
-  // ring access, from the acting cycle on, in a cycle with no update in slot 0, 2 or 3
-  logic        waiting;
-  logic        access_write_now;
-  logic [7:0]  access_address_now;
-  logic [31:0] access_data_now;
-  logic        request;
-  logic        issue;
-  logic        bypass;
+  // ring access, handed over at the end of the acting cycle, issued in a cycle with no update in slot 0, 2 or 3
+  logic request;
+  logic issue;
+  logic bypass;
 
-  assign waiting            = pending_q || access_start;
-  assign access_write_now   = pending_q ? pending_write_q : access_write;
-  assign access_address_now = pending_q ? pending_address_q : access_address;
-  assign access_data_now    = pending_q ? pending_data_q : access_data;
-  assign request            = waiting && !sample_q && !slot2_q && !slot3_q;
-  assign issue              = request && !core_reset;
-  assign bypass             = request && access_write_now && slot1_q && access_address_now == sample_address_q;
+  assign request = pending_q && !sample_q && !slot2_q && !slot3_q;
+  assign issue   = request && !core_reset;
+  assign bypass  = request && pending_write_q && slot1_q && pending_address_q == sample_address_q;
 
   always_ff @(posedge core_clk) begin
-    pending_q <= !core_reset && waiting && !request;
+    if (core_reset) begin
+      pending_q <= 1'b0;
+    end
+    else if (access_start) begin
+      pending_q <= 1'b1;
+    end
+    else if (issue) begin
+      pending_q <= 1'b0;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -70,13 +70,13 @@ module dfe_hist (
   end
 
   always_ff @(posedge core_clk) begin
-    reading_q <= issue && !access_write_now;
+    reading_q <= issue && !pending_write_q;
   end
 
   // capture and saturating increment
   always_ff @(posedge core_clk) begin
     if (slot1_q) begin
-      count_q <= bypass ? access_data_now : sram_read_data;
+      count_q <= bypass ? pending_data_q : sram_read_data;
     end
     else if (slot2_q && count_q != '1) begin
       count_q <= count_q + 32'd1;
@@ -91,9 +91,9 @@ module dfe_hist (
 
   // the reset reaches only the chip enable, to keep it off the address and data muxes
   assign chip_enable     = !core_reset && (request || sample_q || slot3_q);
-  assign write_enable    = request ? access_write_now : slot3_q;
-  assign sram_address    = request ? access_address_now : sample_address_q;
-  assign sram_write_data = request ? access_data_now : count_q;
+  assign write_enable    = request ? pending_write_q : slot3_q;
+  assign sram_address    = request ? pending_address_q : sample_address_q;
+  assign sram_write_data = request ? pending_data_q : count_q;
 
   dfe_sram u_sram (
     .clk          (core_clk),
@@ -104,7 +104,7 @@ module dfe_hist (
     .read_data    (sram_read_data)
   );
 
-  assign access_done = (issue && access_write_now) || reading_q;
+  assign access_done = (issue && pending_write_q) || reading_q;
   assign read_done   = reading_q;
   assign read_data   = sram_read_data;
 

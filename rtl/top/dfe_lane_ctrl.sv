@@ -49,6 +49,7 @@ module dfe_lane_ctrl
   // request edge
   dfe_sync u_req_sync (
     .clk      (core_clk),
+    .clear    (1'b0),
     .async_in (req),
     .sync_out (req_s)
   );

@@ -21,6 +21,7 @@ module dfe_reset_ctrl (
   // core reset stretch
   dfe_sync u_core_sync (
     .clk      (core_clk),
+    .clear    (1'b0),
     .async_in (core_rst_n),
     .sync_out (core_port_high)
   );
@@ -48,6 +49,7 @@ module dfe_reset_ctrl (
   // ring reset, the synchronizer's output without a stretch
   dfe_sync u_ring_sync (
     .clk      (ring_clk),
+    .clear    (1'b0),
     .async_in (ring_rst_n),
     .sync_out (ring_port_high)
   );
@@ -58,6 +60,7 @@ module dfe_reset_ctrl (
   // core reset seen by the ring
   dfe_sync u_core_reset_sync (
     .clk      (ring_clk),
+    .clear    (1'b0),
     .async_in (core_reset_q),
     .sync_out (core_reset_s)
   );

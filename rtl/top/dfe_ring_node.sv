@@ -201,8 +201,10 @@ module dfe_ring_node
   end
 
   // handshake
+  // cleared by the ring reset, so a command accepted just after it never sees the cut command's ack
   dfe_sync u_ack_sync (
     .clk      (ring_clk),
+    .clear    (ring_reset),
     .async_in (ack),
     .sync_out (ack_s)
   );
