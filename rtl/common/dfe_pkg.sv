@@ -1,0 +1,91 @@
+package dfe_pkg;
+
+  localparam int REESTIMATORS = 6;
+  localparam int SYMBOLS = 48;
+
+  localparam int MARGIN_LIMIT = 31;
+  localparam int WEIGHT_LIMIT = 15;
+  localparam int DISTANCE_LIMIT = 127;
+  localparam int LLR_LIMIT = 7;
+  localparam int SAMPLE_STEP = 13;
+
+  // hard bits {msb, lsb} of a level
+  function automatic logic [1:0] gray(input logic [1:0] level);
+    return {level[1], level[1] ^ level[0]};
+  endfunction
+
+  // -h * L(k) for k = 0 to 3, so that y(k) = x + feedback[k]
+  function automatic logic [3:0][7:0] feedback_of(input logic [5:0] tap);
+    logic signed [7:0] single;
+    logic signed [7:0] triple;
+    single = 8'(signed'(tap));
+    triple = single + (single <<< 1);
+    feedback_of[0] = triple;
+    feedback_of[1] = single;
+    feedback_of[2] = -single;
+    feedback_of[3] = -triple;
+  endfunction
+
+  // t + h * L(k), clamped to -64..64, which keeps every compare with a 7-bit sample exact
+  function automatic logic [7:0] effective_of(input logic [6:0] threshold, input logic [7:0] feedback);
+    logic signed [8:0] sum;
+    sum = 9'(signed'(threshold)) - 9'(signed'(feedback));
+    if (sum < -9'sd64) begin
+      effective_of = -8'sd64;
+    end
+    else if (sum > 9'sd64) begin
+      effective_of = 8'sd64;
+    end
+    else begin
+      effective_of = sum[7:0];
+    end
+  endfunction
+
+  // |y - ta| <= |y - tb| reduces to one compare of y with a bound: {equal, ascending, bound}
+  function automatic logic [8:0] bound_of(input logic [6:0] first, input logic [6:0] second);
+    logic              ascending;
+    logic signed [7:0] sum;
+    ascending = signed'(first) < signed'(second);
+    // floor(sum / 2) + 1 when ascending, else ceil(sum / 2), both as the upper bits of sum + 2 or sum + 1
+    sum = 8'(signed'(first)) + 8'(signed'(second)) + (ascending ? 8'sd2 : 8'sd1);
+    bound_of = {first == second, ascending, 7'(sum >>> 1)};
+  endfunction
+
+  // nearer threshold is the lower one
+  function automatic logic keeps_lower(input logic [8:0] y, input logic [8:0] bound);
+    logic above;
+    above = signed'(y) >= 9'(signed'(bound[6:0]));
+    keeps_lower = bound[8] || (bound[7] ? !above : above);
+  endfunction
+
+  function automatic logic [1:0] alternate_of(input logic [1:0] level, input logic [8:0] y,
+                                              input logic [8:0] bound01, input logic [8:0] bound12);
+    case (level)
+      2'd0: alternate_of = 2'd1;
+      2'd1: alternate_of = keeps_lower(y, bound01) ? 2'd0 : 2'd2;
+      2'd2: alternate_of = keeps_lower(y, bound12) ? 2'd1 : 2'd3;
+      default: alternate_of = 2'd2;
+    endcase
+  endfunction
+
+  // min(|a - b|, limit) for a 9-bit y and a 7-bit threshold or target
+  function automatic logic [7:0] distance_of(input logic [8:0] y, input logic [6:0] reference, input logic [7:0] limit);
+    logic signed [9:0] difference;
+    logic [9:0] magnitude;
+    difference = 10'(signed'(y)) - 10'(signed'(reference));
+    magnitude = difference[9] ? 10'(-difference) : 10'(difference);
+    distance_of = magnitude > 10'(limit) ? limit : magnitude[7:0];
+  endfunction
+
+  // sat((raw * weight + round) >> shift, 7)
+  function automatic logic [2:0] weigh(input logic [7:0] raw, input logic [3:0] weight, input logic [2:0] shift);
+    logic [12:0] product;
+    logic [12:0] rounded;
+    logic [12:0] shifted;
+    product = 13'(raw) * 13'(weight);
+    rounded = shift == 3'd0 ? product : product + (13'd1 << (shift - 3'd1));
+    shifted = rounded >> shift;
+    weigh = shifted > 13'(LLR_LIMIT) ? 3'(LLR_LIMIT) : shifted[2:0];
+  endfunction
+
+endpackage

@@ -1,0 +1,110 @@
+module dfe_llr
+  import dfe_pkg::*;
+(
+  input  logic                   gated_clk,
+  input  logic [47:0][1:0]       level,
+  input  logic [47:0][1:0]       alternate,
+  input  logic [47:0][8:0]       y,
+  input  logic [47:0]            low,
+  input  logic [47:0][3:0]       weight,
+  input  logic [47:0][3:0][6:0]  distance,
+  input  logic [47:0][7:0]       msb_delta,
+  input  logic [47:0][7:0]       lsb_delta,
+  input  logic [1:0]             seam_take,
+  input  logic [1:0][7:0]        seam_diff,
+  input  logic [1:0][1:0]        seam_differs,
+  input  logic [1:0]             seam_flag,
+  input  logic [11:0]            shift,
+  output logic [47:0][1:0]       llr_level,
+  output logic [47:0][1:0]       llr_alternate,
+  output logic [47:0][8:0]       llr_y,
+  output logic [47:0]            llr_low,
+  output logic [47:0][3:0]       llr_weight,
+  output logic [47:0][3:0][6:0]  llr_distance,
+  output logic [47:0][5:0]       llr,
+  output logic [47:0]            llr_seam_flag
+);
+
+  // max(0, min over disagreeing levels - min over agreeing ones), from the registered difference
+  function automatic logic [7:0] raw_of(input logic hard, input logic [7:0] delta);
+    logic [7:0] oriented;
+    oriented = hard ? delta : 8'(-delta);
+    raw_of = oriented[7] ? 8'd0 : oriented;
+  endfunction
+
+  for (genvar n = 0; n < 48; n++) begin : g_symbol
+    logic [1:0] hard;
+    logic [2:0] scale;
+    logic [7:0] msb_raw;
+    logic [7:0] lsb_raw;
+    logic [7:0] msb_input;
+    logic [7:0] lsb_input;
+    logic [2:0] msb_llr;
+    logic [2:0] lsb_llr;
+    logic [1:0] level_q;
+    logic [1:0] alternate_q;
+    logic [8:0] y_q;
+    logic       low_q;
+    logic [3:0] weight_q;
+    logic [3:0][6:0] distance_q;
+    logic [5:0] llr_q;
+
+    assign hard = gray(level[n]);
+    assign scale = shift[3*level[n] +: 3];
+    assign msb_raw = raw_of(hard[1], msb_delta[n]);
+    assign lsb_raw = raw_of(hard[0], lsb_delta[n]);
+
+    // a taken seam pick replaces the bits that it changed by the weighted cost difference
+    if (n == 0 || n == 47) begin : g_seam
+      localparam int SIDE = n == 0 ? 0 : 1;
+
+      assign msb_input = seam_take[SIDE] && seam_differs[SIDE][1] ? seam_diff[SIDE] : msb_raw;
+      assign lsb_input = seam_take[SIDE] && seam_differs[SIDE][0] ? seam_diff[SIDE] : lsb_raw;
+    end
+    else begin : g_plain
+      assign msb_input = msb_raw;
+      assign lsb_input = lsb_raw;
+    end
+
+    assign msb_llr = weigh(msb_input, weight[n], scale);
+    assign lsb_llr = weigh(lsb_input, weight[n], scale);
+
+    always_ff @(posedge gated_clk) begin
+      level_q <= level[n];
+      alternate_q <= alternate[n];
+      y_q <= y[n];
+      low_q <= low[n];
+      weight_q <= weight[n];
+      distance_q <= distance[n];
+    end
+
+    // seam members that no pick could consider lose both LLRs
+    if (n == 0 || n == 47) begin : g_flag
+      localparam int SIDE = n == 0 ? 0 : 1;
+      logic flag_q;
+
+      always_ff @(posedge gated_clk) begin
+        llr_q <= seam_flag[SIDE] ? 6'd0 : {msb_llr, lsb_llr};
+        flag_q <= seam_flag[SIDE];
+      end
+
+      assign llr_seam_flag[n] = flag_q;
+    end
+    else begin : g_unflagged
+      always_ff @(posedge gated_clk) begin
+        llr_q <= {msb_llr, lsb_llr};
+      end
+
+      assign llr_seam_flag[n] = 1'b0;
+    end
+
+    assign llr_level[n] = level_q;
+    assign llr_alternate[n] = alternate_q;
+    assign llr_y[n] = y_q;
+    assign llr_low[n] = low_q;
+    assign llr_weight[n] = weight_q;
+    assign llr_distance[n] = distance_q;
+    assign llr[n] = llr_q;
+  end
+
+endmodule

@@ -1,0 +1,237 @@
+module dfe_tile_config
+  import dfe_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  gated_clk,
+  input  logic                  reset,
+  input  logic                  cfg_load,
+  input  logic [5:0]            cfg_tap,
+  input  logic [20:0]           cfg_thresh,
+  input  logic [27:0]           cfg_target,
+  input  logic [11:0]           cfg_shift,
+  input  logic [4:0]            cfg_theta,
+  input  logic [2:0]            cfg_errshift,
+  output logic                  loading,
+  output logic                  s7_load,
+  output logic [2:0][3:0][7:0]  s0_effective,
+  output logic [3:0][7:0]       s0_feedback,
+  output logic [20:0]           s1_thresh,
+  output logic [27:0]           s1_target,
+  output logic [4:0]            s1_theta,
+  output logic [8:0]            s1_bound01,
+  output logic [8:0]            s1_bound12,
+  output logic [4:0]            s3_theta,
+  output logic [3:0][7:0]       s4_feedback,
+  output logic [8:0]            s4_bound01,
+  output logic [8:0]            s4_bound12,
+  output logic [20:0]           s5_thresh,
+  output logic [27:0]           s5_target,
+  output logic [4:0]            s5_theta,
+  output logic [27:0]           s6_target,
+  output logic [11:0]           s6_shift,
+  output logic [2:0]            s6_errshift,
+  output logic [5:0]            s7_tap,
+  output logic [20:0]           s7_thresh,
+  output logic [27:0]           s7_target,
+  output logic [11:0]           s7_shift
+);
+
+  // load pulses: pulse k travels with copy k, and every copy loads in every reset cycle
+  logic [7:0] load_q;
+  logic [7:0] enable;
+
+  always_ff @(posedge core_clk) begin
+    load_q[0] <= reset || cfg_load;
+    for (int k = 1; k < 8; k++) begin
+      load_q[k] <= reset || load_q[k-1];
+    end
+  end
+
+  assign enable[0] = reset || cfg_load;
+
+  for (genvar k = 1; k < 8; k++) begin : g_enable
+    assign enable[k] = reset || load_q[k-1];
+  end
+
+  assign loading = cfg_load || |load_q;
+  assign s7_load = reset || load_q[7];
+
+  // copy 0, with the slicer's effective thresholds and feedback worked out from the ports
+  logic [5:0]           tap0_q;
+  logic [20:0]          thresh0_q;
+  logic [27:0]          target0_q;
+  logic [11:0]          shift0_q;
+  logic [4:0]           theta0_q;
+  logic [2:0]           errshift0_q;
+  logic [2:0][3:0][7:0] effective0_q;
+  logic [3:0][7:0]      feedback0_q;
+  logic [3:0][7:0]      port_feedback;
+
+  assign port_feedback = feedback_of(cfg_tap);
+
+  always_ff @(posedge gated_clk) begin
+    if (enable[0]) begin
+      tap0_q <= cfg_tap;
+      thresh0_q <= cfg_thresh;
+      target0_q <= cfg_target;
+      shift0_q <= cfg_shift;
+      theta0_q <= cfg_theta;
+      errshift0_q <= cfg_errshift;
+      feedback0_q <= port_feedback;
+      for (int j = 0; j < 3; j++) begin
+        for (int k = 0; k < 4; k++) begin
+          effective0_q[j][k] <= effective_of(cfg_thresh[7*j +: 7], port_feedback[k]);
+        end
+      end
+    end
+  end
+
+  assign s0_effective = effective0_q;
+  assign s0_feedback = feedback0_q;
+
+  // copy 1, with the alternate's bounds
+  logic [5:0]  tap1_q;
+  logic [20:0] thresh1_q;
+  logic [27:0] target1_q;
+  logic [11:0] shift1_q;
+  logic [4:0]  theta1_q;
+  logic [2:0]  errshift1_q;
+  logic [8:0]  bound01_1_q;
+  logic [8:0]  bound12_1_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (enable[1]) begin
+      tap1_q <= tap0_q;
+      thresh1_q <= thresh0_q;
+      target1_q <= target0_q;
+      shift1_q <= shift0_q;
+      theta1_q <= theta0_q;
+      errshift1_q <= errshift0_q;
+      bound01_1_q <= bound_of(thresh0_q[6:0], thresh0_q[13:7]);
+      bound12_1_q <= bound_of(thresh0_q[13:7], thresh0_q[20:14]);
+    end
+  end
+
+  assign s1_thresh = thresh1_q;
+  assign s1_target = target1_q;
+  assign s1_theta = theta1_q;
+  assign s1_bound01 = bound01_1_q;
+  assign s1_bound12 = bound12_1_q;
+
+  // copies 2 and 3
+  logic [5:0]  tap2_q;
+  logic [20:0] thresh2_q;
+  logic [27:0] target2_q;
+  logic [11:0] shift2_q;
+  logic [4:0]  theta2_q;
+  logic [2:0]  errshift2_q;
+  logic [5:0]  tap3_q;
+  logic [20:0] thresh3_q;
+  logic [27:0] target3_q;
+  logic [11:0] shift3_q;
+  logic [4:0]  theta3_q;
+  logic [2:0]  errshift3_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (enable[2]) begin
+      tap2_q <= tap1_q;
+      thresh2_q <= thresh1_q;
+      target2_q <= target1_q;
+      shift2_q <= shift1_q;
+      theta2_q <= theta1_q;
+      errshift2_q <= errshift1_q;
+    end
+    if (enable[3]) begin
+      tap3_q <= tap2_q;
+      thresh3_q <= thresh2_q;
+      target3_q <= target2_q;
+      shift3_q <= shift2_q;
+      theta3_q <= theta2_q;
+      errshift3_q <= errshift2_q;
+    end
+  end
+
+  assign s3_theta = theta3_q;
+
+  // copy 4, with the decide stage's feedback and bounds
+  logic [5:0]      tap4_q;
+  logic [20:0]     thresh4_q;
+  logic [27:0]     target4_q;
+  logic [11:0]     shift4_q;
+  logic [4:0]      theta4_q;
+  logic [2:0]      errshift4_q;
+  logic [3:0][7:0] feedback4_q;
+  logic [8:0]      bound01_4_q;
+  logic [8:0]      bound12_4_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (enable[4]) begin
+      tap4_q <= tap3_q;
+      thresh4_q <= thresh3_q;
+      target4_q <= target3_q;
+      shift4_q <= shift3_q;
+      theta4_q <= theta3_q;
+      errshift4_q <= errshift3_q;
+      feedback4_q <= feedback_of(tap3_q);
+      bound01_4_q <= bound_of(thresh3_q[6:0], thresh3_q[13:7]);
+      bound12_4_q <= bound_of(thresh3_q[13:7], thresh3_q[20:14]);
+    end
+  end
+
+  assign s4_feedback = feedback4_q;
+  assign s4_bound01 = bound01_4_q;
+  assign s4_bound12 = bound12_4_q;
+
+  // copies 5 to 7
+  logic [5:0]  tap5_q;
+  logic [20:0] thresh5_q;
+  logic [27:0] target5_q;
+  logic [11:0] shift5_q;
+  logic [4:0]  theta5_q;
+  logic [2:0]  errshift5_q;
+  logic [5:0]  tap6_q;
+  logic [20:0] thresh6_q;
+  logic [27:0] target6_q;
+  logic [11:0] shift6_q;
+  logic [2:0]  errshift6_q;
+  logic [5:0]  tap7_q;
+  logic [20:0] thresh7_q;
+  logic [27:0] target7_q;
+  logic [11:0] shift7_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (enable[5]) begin
+      tap5_q <= tap4_q;
+      thresh5_q <= thresh4_q;
+      target5_q <= target4_q;
+      shift5_q <= shift4_q;
+      theta5_q <= theta4_q;
+      errshift5_q <= errshift4_q;
+    end
+    if (enable[6]) begin
+      tap6_q <= tap5_q;
+      thresh6_q <= thresh5_q;
+      target6_q <= target5_q;
+      shift6_q <= shift5_q;
+      errshift6_q <= errshift5_q;
+    end
+    if (enable[7]) begin
+      tap7_q <= tap6_q;
+      thresh7_q <= thresh6_q;
+      target7_q <= target6_q;
+      shift7_q <= shift6_q;
+    end
+  end
+
+  assign s5_thresh = thresh5_q;
+  assign s5_target = target5_q;
+  assign s5_theta = theta5_q;
+  assign s6_target = target6_q;
+  assign s6_shift = shift6_q;
+  assign s6_errshift = errshift6_q;
+  assign s7_tap = tap7_q;
+  assign s7_thresh = thresh7_q;
+  assign s7_target = target7_q;
+  assign s7_shift = shift7_q;
+
+endmodule
