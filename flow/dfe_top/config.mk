@@ -1,0 +1,41 @@
+export DESIGN_NAME = dfe_top
+export DESIGN_NICKNAME = dfe_top
+export PLATFORM = asap7
+
+export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# netlist, constraints and views of the tile, set by the make include
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export VERILOG_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+export ADDITIONAL_LEFS = $(TOP_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(TOP_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+
+# tile row between a south strip of 52 rows and a north strip of 30
+export TOP_SOUTH_STRIP = 14.04
+export TOP_NORTH_STRIP = 8.1
+export TOP_MACRO_CHANNEL = 16
+export TOP_PLAIN_CHANNEL = 4
+export TOP_SRAM_ESCAPE = 5
+TOP_TILE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(TOP_TILE_LEF))
+TOP_DIE_HEIGHT := $(shell echo $(TOP_SOUTH_STRIP) $(TOP_TILE_HEIGHT) $(TOP_NORTH_STRIP) | awk '{ printf "%.3f", $$1 + $$2 + $$3 }')
+export DIE_AREA = 0 0 840 $(TOP_DIE_HEIGHT)
+export CORE_AREA = 0 0 840 $(TOP_DIE_HEIGHT)
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/placed_report.tcl
+export SKIP_REPORT_METRICS = 1

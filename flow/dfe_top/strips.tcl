@@ -1,0 +1,38 @@
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+
+# Registers keep to the strip of their unit, the output feeders over the tiles and every other unit under them.
+# Placement can pull a register that meets an upper SRAM's pins across to the wrong strip, so such registers
+# are moved back, held there while the logic is placed again around them, and then let go.
+set south_top [ord::microns_to_dbu [expr {$tile_y - 1.08}]]
+set north_bottom [ord::microns_to_dbu [expr {$tile_y + $tile_height + 0.81}]]
+set registers {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  lassign [$inst getLocation] x y
+  if {[regexp {^g_lane\[\d+\]\.u_out_feeder\.} $name]} {
+    if {$y < $north_bottom} {
+      $inst setLocation $x $north_bottom
+      incr moved
+    }
+  } elseif {[regexp {^(g_lane\[\d+\]\.u_(in_feeder|node|ctrl|hist)|u_reset)\.} $name]} {
+    if {$y > $south_top} {
+      $inst setLocation $x $south_top
+      incr moved
+    }
+  } else {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  lappend registers $inst
+}
+puts "strips: $moved registers moved back to the strip of their unit"
+if {$moved > 0} {
+  global_placement -incremental -density [place_density_with_lb_addon]
+}
+foreach inst $registers {
+  $inst setPlacementStatus PLACED
+}
