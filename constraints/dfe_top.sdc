@@ -51,7 +51,8 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_chain_outputs "scan_out\[$chain\]"
   }
 }
-set_input_delay {*}$core_outside -max 180 [get_ports scan_en]
+# The scan enable is static in both sign-off modes, so in the flow it only orders the repair of its tree.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 180 [get_ports $core_chain_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_chain_inputs]
