@@ -74,12 +74,16 @@ module dfe_hist (
   end
 
   // capture and saturating increment
+  logic [31:0] incremented;
+
+  assign incremented = &count_q ? count_q : count_q + 32'd1;
+
   always_ff @(posedge core_clk) begin
     if (slot1_q) begin
       count_q <= bypass ? pending_data_q : sram_read_data;
     end
-    else if (slot2_q && count_q != '1) begin
-      count_q <= count_q + 32'd1;
+    else if (slot2_q) begin
+      count_q <= incremented;
     end
   end
 

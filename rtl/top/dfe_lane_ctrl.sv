@@ -99,27 +99,39 @@ module dfe_lane_ctrl
   end
 
   // flag counter
-  logic [5:0]  flags_added;
-  logic [31:0] flag_base;
+  // The word's flags are registered first and added one edge later, so the count is the sum of both registers.
+  logic [5:0]  word_flags_q;
   logic [32:0] flag_sum;
+  logic [31:0] flag_total;
 
-  assign flags_added = stat_valid ? stat_flags : '0;
-  assign flag_base   = flag_preload ? data : flag_count_q;
-  assign flag_sum    = {1'b0, flag_base} + {27'd0, flags_added};
+  assign flag_sum   = {1'b0, flag_count_q} + {27'd0, word_flags_q};
+  assign flag_total = flag_sum[32] ? '1 : flag_sum[31:0];
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset || !stat_valid) begin
+      word_flags_q <= '0;
+    end
+    else begin
+      word_flags_q <= stat_flags;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       flag_count_q <= '0;
     end
-    else if (flag_preload || stat_valid) begin
-      flag_count_q <= flag_sum[32] ? '1 : flag_sum[31:0];
+    else if (flag_preload) begin
+      flag_count_q <= data;
+    end
+    else begin
+      flag_count_q <= flag_total;
     end
   end
 
   // result for the ring
   always_ff @(posedge core_clk) begin
     if (flag_read) begin
-      result_q <= flag_count_q;
+      result_q <= flag_total;
     end
     else if (read_done) begin
       result_q <= read_data;
