@@ -1,8 +1,8 @@
 TOP_BUILD = build/top
 TOP_PACKAGES = $(sort $(wildcard rtl/common/*_pkg.sv)) $(sort $(wildcard rtl/top/*_pkg.sv))
 TOP_RTL_FILES ?= $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
-TOP_TILE_LEF ?= build/tile/abstract/dfe_tile.lef
-TOP_TILE_LIB ?= build/tile/abstract/dfe_tile.lib
+TOP_TILE_LEF ?= build/tile/views/dfe_tile.lef
+TOP_TILE_LIB ?= build/tile/views/dfe_tile_slow.lib
 TOP_SDC = constraints/dfe_top.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth/dfe_top.v
 TOP_HOOKS = $(wildcard flow/dfe_top/*.tcl) flow/dfe_top/config.mk

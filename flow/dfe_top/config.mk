@@ -31,6 +31,8 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/grid_check.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/grid_check.tcl
 
 # placement
 export PLACE_DENSITY = 0.55

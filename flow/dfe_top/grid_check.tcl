@@ -1,0 +1,9 @@
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, so they take the extraction
+# rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# every grid shape and supply pin joined, each net fed at its M9 pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
