@@ -28,7 +28,7 @@ module dfe_reestimation
   output logic          active
 );
 
-  localparam int SYMBOLS = 48;
+  localparam int SYMBOLS = dfe_pkg::SYMBOLS;
 
   // valid pipeline
   logic s8_valid_q;
@@ -169,7 +169,7 @@ module dfe_reestimation
       assign flagged = in_low[n] && !served[(n-1)/2];
     end
 
-    assign hard = {in_level[n*2+1], in_level[n*2+1] ^ in_level[n*2]};
+    assign hard = dfe_pkg::gray(in_level[n*2 +: 2]);
 
     always_ff @(posedge gated_clk) begin
       s8_byte_q <= {flagged ? 6'd0 : in_llr[n*6 +: 6], hard};

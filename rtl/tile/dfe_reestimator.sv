@@ -26,22 +26,18 @@ module dfe_reestimator (
   output logic [2:0]  value_second
 );
 
-  function automatic logic [1:0] gray(input logic [1:0] level);
-    return {level[1], level[1] ^ level[0]};
-  endfunction
-
+  // sat((difference * weight + round) >> shift, 7), taken on twice the product so that rounding needs no shift
   function automatic logic [2:0] weigh(
     input logic [7:0] difference,
     input logic [3:0] weight,
     input logic [2:0] shift_amount
   );
-    logic [12:0] product;
-    logic [12:0] rounded;
-    logic [12:0] scaled;
-    product = 13'(difference) * 13'(weight);
-    rounded = product + ((shift_amount == 3'd0) ? 13'd0 : (13'd1 << (shift_amount - 3'd1)));
-    scaled = rounded >> shift_amount;
-    return (scaled > 13'd7) ? 3'd7 : scaled[2:0];
+    logic [12:0] halves;
+    halves = {12'(difference) * 12'(weight), 1'b0} >> shift_amount;
+    if (|halves[12:4] || halves[3:0] >= 4'd13) begin
+      return 3'd7;
+    end
+    return halves[3:1] + 3'(halves[0]);
   endfunction
 
   // operands of the pair, S8
@@ -176,8 +172,8 @@ module dfe_reestimator (
     result_weight_second_n_q <= ~weight_second_q;
     shift_first_q <= shift_first;
     shift_second_q <= shift_second;
-    change_first_q <= gray(level_first_new) ^ gray(level_first_q);
-    change_second_q <= gray(level_second_new) ^ gray(level_second_q);
+    change_first_q <= dfe_pkg::gray(level_first_new) ^ dfe_pkg::gray(level_first_q);
+    change_second_q <= dfe_pkg::gray(level_second_new) ^ dfe_pkg::gray(level_second_q);
   end
 
   // weighting of the changed bits, S10
