@@ -295,7 +295,7 @@ proc reach {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && $output ni $nets} {
           lappend nets $output
@@ -323,7 +323,7 @@ proc clock_root {inst} {
     set master [[$cell getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$cell findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$cell findITerm A] getNet]
     } else {
       break
