@@ -43,8 +43,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # scan ports
 # Chain 3 holds the ring-domain registers, the other chains the core domain's. The chain ports carry no
-# functional data and each chain runs the length of its strip, so in this mode their paths get the whole
-# period, and the shift mode holds them to their budget.
+# functional data and each chain runs the length of its strip, so in this mode they take only a tenth of
+# their clock's period, and the shift mode holds them to their budget.
 set core_chain_inputs {}
 set core_chain_outputs {}
 for {set chain 0} {$chain < 36} {incr chain} {
@@ -56,13 +56,13 @@ for {set chain 0} {$chain < 36} {incr chain} {
 # The scan enable is static in both sign-off modes, so in the flow it only orders the repair of its tree.
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$core_outside -max 0 [get_ports $core_chain_inputs]
+set_input_delay {*}$core_outside -max 90 [get_ports $core_chain_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_chain_inputs]
-set_output_delay {*}$core_outside -max 0 [get_ports $core_chain_outputs]
+set_output_delay {*}$core_outside -max 90 [get_ports $core_chain_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_chain_outputs]
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_outside -max 1000 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_outside -max 1000 [get_ports {scan_out[3]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[3]}]
 
 # resets
