@@ -50,8 +50,8 @@ module dfe_gather
     return distances[choice*7 +: 7];
   endfunction
 
-  // An alternate is always a neighbouring level, so one bit tells it apart from the level.
-  // feedback of the first symbol's alternate moves the second symbol's sample by twice the tap
+  // An alternate is always a neighbouring level, so it travels as one bit. Under the first symbol's
+  // alternate the second symbol's sample moves by twice the tap.
   logic signed [8:0] tap_twice;
   logic signed [8:0] tap_twice_negated;
 

@@ -7,8 +7,8 @@ module dfe_reestimation
   input  logic          in_valid,
   input  logic          in_load,
   input  logic [95:0]   in_level,
-  // symbols 0 and 47 take part only through their bytes and seam flags, and the first symbol of a pair
-  // through its level and distances, so those bits of the ports below are left unread
+  // Symbols 0 and 47 only pass through with their seam flags, and the first symbol of a pair needs no
+  // sample, so some bits of the ports below are never read.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [95:0]   in_alt,
   input  logic [431:0]  in_y,
@@ -29,6 +29,7 @@ module dfe_reestimation
 );
 
   localparam int SYMBOLS = dfe_pkg::SYMBOLS;
+  localparam int PAIRS = 23;
 
   // valid pipeline
   logic s8_valid_q;
@@ -56,22 +57,22 @@ module dfe_reestimation
   end
 
   // pair selection and gather, S8
-  logic [23*REESTIMATORS-1:0] select;
-  logic [22:0]                served;
-  logic [REESTIMATORS*5-1:0]  pair_index;
-  logic [REESTIMATORS*2-1:0]  level_first;
-  logic [REESTIMATORS-1:0]    downward_first;
-  logic [REESTIMATORS-1:0]    low_first;
-  logic [REESTIMATORS*7-1:0]  distance_first;
-  logic [REESTIMATORS*7-1:0]  alternate_distance_first;
-  logic [REESTIMATORS*4-1:0]  weight_first;
-  logic [REESTIMATORS*2-1:0]  level_second;
-  logic [REESTIMATORS-1:0]    downward_second;
-  logic [REESTIMATORS-1:0]    low_second;
-  logic [REESTIMATORS*7-1:0]  distance_second;
-  logic [REESTIMATORS*7-1:0]  alternate_distance_second;
-  logic [REESTIMATORS*9-1:0]  y_alternate;
-  logic [REESTIMATORS*4-1:0]  weight_second;
+  logic [PAIRS*REESTIMATORS-1:0] select;
+  logic [PAIRS-1:0]              served;
+  logic [REESTIMATORS*5-1:0]     pair_index;
+  logic [REESTIMATORS*2-1:0]     level_first;
+  logic [REESTIMATORS-1:0]       downward_first;
+  logic [REESTIMATORS-1:0]       low_first;
+  logic [REESTIMATORS*7-1:0]     distance_first;
+  logic [REESTIMATORS*7-1:0]     alternate_distance_first;
+  logic [REESTIMATORS*4-1:0]     weight_first;
+  logic [REESTIMATORS*2-1:0]     level_second;
+  logic [REESTIMATORS-1:0]       downward_second;
+  logic [REESTIMATORS-1:0]       low_second;
+  logic [REESTIMATORS*7-1:0]     distance_second;
+  logic [REESTIMATORS*7-1:0]     alternate_distance_second;
+  logic [REESTIMATORS*9-1:0]     y_alternate;
+  logic [REESTIMATORS*4-1:0]     weight_second;
 
   dfe_pair_select u_pair_select (
     .low    (in_low[46:1]),
@@ -79,9 +80,9 @@ module dfe_reestimation
     .served (served)
   );
 
-  logic [206:0] y_second;
+  logic [PAIRS*9-1:0] y_second;
 
-  for (genvar q = 0; q < 23; q++) begin : g_pair
+  for (genvar q = 0; q < PAIRS; q++) begin : g_pair
     assign y_second[q*9 +: 9] = in_y[(2*q+2)*9 +: 9];
   end
 

@@ -101,16 +101,17 @@ module dfe_reestimator (
     logic signed [9:0] offset;
     logic [9:0]        magnitude;
 
-    assign offset = y_moved - {{3{target[7*j+6]}}, target[7*j +: 7]};
+    assign offset = y_moved - $signed({{3{target[7*j+6]}}, target[7*j +: 7]});
     assign magnitude = offset[9] ? -offset : offset;
     assign distance_to_target[j] = (magnitude > 10'd127) ? 7'd127 : magnitude[6:0];
   end
 
   assign distance_moved = distance_to_target[level_moved];
 
-  // costs, each taken against the first symbol's alternate distance
-  logic signed [9:0] slack_decided;
-  logic signed [9:0] slack_second;
+  // The first alternate costs BD_a[aa] + distance_moved, so it is compared through bounds that already hold
+  // BD_a[aa] and keep the adder off the late distance.
+  logic signed [9:0] bound_decided;
+  logic signed [9:0] bound_second;
   logic              first_beats_decided;
   logic              first_holds_second;
   logic              second_beats_decided;
@@ -120,17 +121,17 @@ module dfe_reestimator (
   logic [6:0]        gain_second;
   logic [7:0]        difference;
 
-  assign slack_decided = 10'(distance_first_q) + 10'(distance_second_q) - 10'(alternate_distance_first_q);
-  assign slack_second = 10'(distance_first_q) + 10'(alternate_distance_second_q) - 10'(alternate_distance_first_q);
-  assign first_beats_decided = $signed({3'b000, distance_moved}) < slack_decided;
-  assign first_holds_second = $signed({3'b000, distance_moved}) <= slack_second;
+  assign bound_decided = 10'(distance_first_q) + 10'(distance_second_q) - 10'(alternate_distance_first_q);
+  assign bound_second = 10'(distance_first_q) + 10'(alternate_distance_second_q) - 10'(alternate_distance_first_q);
+  assign first_beats_decided = $signed({3'b000, distance_moved}) < bound_decided;
+  assign first_holds_second = $signed({3'b000, distance_moved}) <= bound_second;
   assign second_beats_decided = alternate_distance_second_q < distance_second_q;
 
   // ties go to the decided pair, then to the first alternate
   assign take_first = low_first_q && first_beats_decided && (!low_second_q || first_holds_second);
   assign take_second = low_second_q && second_beats_decided && (!low_first_q || !first_holds_second);
 
-  assign gain_first = slack_decided[7:0] - {1'b0, distance_moved};
+  assign gain_first = bound_decided[7:0] - {1'b0, distance_moved};
   assign gain_second = distance_second_q - alternate_distance_second_q;
 
   always_comb begin
