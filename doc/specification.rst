@@ -211,7 +211,8 @@ Configuration wavefront
 Configuration changes take effect at a word boundary. Each stage keeps a copy of the fields it and later stages
 use. A one-cycle load pulse travels down the stages with the data, and each copy loads from the copy before it
 when the pulse passes, so every word is processed with exactly one configuration set. The tile's copy 0 loads
-from the ``cfg_`` ports in the cycle after ``cfg_load`` is high, together with the word that then enters S0.
+from the ``cfg_`` ports at the edge that ends a cycle in which ``cfg_load`` is high, together with the word
+that enters S0 at that edge.
 While the tile is in reset, every copy loads from the copy before it in every cycle, so that after a reset of
 at least eleven cycles all copies hold the ``cfg_`` values.
 
@@ -254,8 +255,9 @@ synchronizer, ``core_reset_s`` the core reset through another) has three states:
 =======  =======================================================================================
 state    action at each ring edge
 =======  =======================================================================================
-IDLE     an accepted ``CMD`` write latches the command, address and ``DATA``, sets ``req``,
-         clears done and error, and goes to REQUEST
+IDLE     an accepted ``CMD`` write latches the command and address, sets ``req``, clears done
+         and error, and goes to REQUEST (``DATA`` holds still while busy, because writes to it are
+         refused)
 REQUEST  if ``core_reset_s``: clear ``req``, set done and error, go to RETURN. Else if ``ack_s``:
          load ``RESULT`` for a read command, clear ``req``, go to RETURN
 RETURN   when ``ack_s`` is low: go to IDLE, and set done unless the command already ended in error
@@ -280,7 +282,7 @@ histogram       the access is handed to the histogram controller; ``ack`` rises 
 ``ack`` rises at the end of an action only while ``req_s`` is high, and falls at the first edge at which
 ``req_s`` is low, so ``ack <= req_s and (ack or action ends)``. An access that ends after its request has
 fallen, as after a ring reset, raises no ``ack``. A histogram access is handed over at the edge that ends the
-acting cycle, and the controller can issue it from the next cycle on. The shadow, the latched command, address and data
+acting cycle, and the controller can issue it from the next cycle on. The shadow, the latched command and address, and ``DATA``
 are ring-domain registers that hold still while ``req`` is high, and the core side reads them only when it
 acts, two synchronizer stages after ``req`` rose.
 
