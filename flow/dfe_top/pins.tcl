@@ -58,16 +58,26 @@ for {set k 0} {$k < 8} {incr k} {
   }
 }
 
-# core clock and reset at the centre of the south edge, with the scan enable and the top's own chains
+# core clock and reset at the centre of the south edge, with the scan enable
 set centre [expr {$die_width / 2}]
 ::top_pins::place core_clk south $centre
 ::top_pins::place core_rst_n south [expr {$centre + 0.72}]
 ::top_pins::place scan_en south [expr {$centre - 0.72}]
-for {set chain 0} {$chain < 4} {incr chain} {
-  ::top_pins::place "scan_in\[$chain\]" south [expr {$centre - 1.44 - 0.36 * $chain}]
-  ::top_pins::place "scan_out\[$chain\]" south [expr {$centre + 1.44 + 0.36 * $chain}]
-}
 ::top_pins::place fec_reset_done north $centre
+
+# The top's chains run west to east, so each input sits at the west end of its stretch of the south edge
+# and each output at the east end: chain 0 from the west corner to the centre, chain 1 from the centre to
+# the east corner, chains 2 and 3 from corner to corner.
+set west_end [expr {[lindex $tile_x 0] / 2}]
+set east_end [expr {($die_width + [lindex $tile_x 7] + $tile_width) / 2}]
+::top_pins::place "scan_in\[0\]" south $west_end
+::top_pins::place "scan_out\[0\]" south [expr {$centre - 2.16}]
+::top_pins::place "scan_in\[1\]" south [expr {$centre + 2.16}]
+::top_pins::place "scan_out\[1\]" south $east_end
+for {set chain 2} {$chain < 4} {incr chain} {
+  ::top_pins::place "scan_in\[$chain\]" south [expr {$west_end + 0.72 * ($chain - 1)}]
+  ::top_pins::place "scan_out\[$chain\]" south [expr {$east_end + 0.72 * ($chain - 1)}]
+}
 
 # ring in at the west and out at the east, level with the south strip
 set y 1.0

@@ -43,40 +43,34 @@ dict for {key stages} $pairs {
   lappend links [list [dict get $stages 1] [dict get $stages 2]]
 }
 
-# Links go to the ring chain or the core chains by their clock, each in a serpentine over 2 um columns: the
-# south half west to east, then the north half east to west.
-set ring_links {}
-set core_links {}
-set middle [expr {[[$block getDieArea] dy] / 2}]
+# Each chain runs west to east in a serpentine over 2 um columns, from its input port to its output port:
+# chain 0 over the west half of the south strip, chain 1 over the east half, chain 2 over the north strip
+# and chain 3 over the ring-domain registers.
+set chains {{} {} {} {}}
+set die [$block getDieArea]
+set centre_x [expr {[$die xMax] / 2}]
+set centre_y [expr {[$die yMax] / 2}]
 set column [ord::microns_to_dbu 2.0]
 foreach link $links {
   set head [lindex $link 0]
   lassign [$head getLocation] x y
   set band [expr {$x / $column}]
-  if {$y < $middle} {
-    set key [expr {$band * 2}]
-  } else {
-    set key [expr {1000000 - $band * 2}]
-  }
-  set depth [expr {$key % 4 == 0 ? $y : -$y}]
+  set depth [expr {$band % 2 == 0 ? $y : -$y}]
   set clock [scan_clock_root $head]
   if {$clock eq "ring_clk"} {
-    lappend ring_links [list $key $depth $link]
-  } elseif {$clock eq "core_clk"} {
-    lappend core_links [list $key $depth $link]
-  } else {
+    set chain 3
+  } elseif {$clock ne "core_clk"} {
     error "scan: [$head getName] has no clock from a port"
+  } elseif {$y >= $centre_y} {
+    set chain 2
+  } elseif {$x < $centre_x} {
+    set chain 0
+  } else {
+    set chain 1
   }
+  lset chains $chain [linsert [lindex $chains $chain] end [list $band $depth $link]]
 }
-set ring_links [lmap item [lsort -integer -index 0 [lsort -real -index 1 $ring_links]] { lindex $item 2 }]
-set core_links [lmap item [lsort -integer -index 0 [lsort -real -index 1 $core_links]] { lindex $item 2 }]
-
-# chains 0 to 2 share the core links evenly, chain 3 takes the ring's
-set share [expr {([llength $core_links] + 2) / 3}]
-set chains [list [lrange $core_links 0 [expr {$share - 1}]] \
-  [lrange $core_links $share [expr {2 * $share - 1}]] \
-  [lrange $core_links [expr {2 * $share}] end] \
-  $ring_links]
+set chains [lmap chain $chains { lmap item [lsort -integer -index 0 [lsort -real -index 1 $chain]] { lindex $item 2 } }]
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < 4} {incr chain} {
