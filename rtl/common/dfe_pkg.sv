@@ -58,14 +58,30 @@ package dfe_pkg;
     keeps_lower = bound[8] || (bound[7] ? !above : above);
   endfunction
 
+  // one compare with the bound of the level's two thresholds
   function automatic logic [1:0] alternate_of(input logic [1:0] level, input logic [8:0] y,
                                               input logic [8:0] bound01, input logic [8:0] bound12);
+    logic lower;
+    lower = keeps_lower(y, level[1] ? bound12 : bound01);
     case (level)
       2'd0: alternate_of = 2'd1;
-      2'd1: alternate_of = keeps_lower(y, bound01) ? 2'd0 : 2'd2;
-      2'd2: alternate_of = keeps_lower(y, bound12) ? 2'd1 : 2'd3;
+      2'd1: alternate_of = lower ? 2'd0 : 2'd2;
+      2'd2: alternate_of = lower ? 2'd1 : 2'd3;
       default: alternate_of = 2'd2;
     endcase
+  endfunction
+
+  // the threshold between a level and its alternate, whose distance is the margin
+  function automatic logic [6:0] threshold_of(input logic [1:0] level, input logic [1:0] alternate, input logic [20:0] thresh);
+    if (level == 2'd0 || alternate == 2'd0) begin
+      threshold_of = thresh[6:0];
+    end
+    else if (level == 2'd3 || alternate == 2'd3) begin
+      threshold_of = thresh[20:14];
+    end
+    else begin
+      threshold_of = thresh[13:7];
+    end
   endfunction
 
   // min(|a - b|, limit) for a 9-bit y and a 7-bit threshold or target
@@ -77,15 +93,19 @@ package dfe_pkg;
     distance_of = magnitude > 10'(limit) ? limit : magnitude[7:0];
   endfunction
 
-  // sat((raw * weight + round) >> shift, 7)
+  // sat((raw * weight + round) >> shift, 7): the rounding bit is the product's bit shift - 1
   function automatic logic [2:0] weigh(input logic [7:0] raw, input logic [3:0] weight, input logic [2:0] shift);
-    logic [12:0] product;
-    logic [12:0] rounded;
-    logic [12:0] shifted;
-    product = 13'(raw) * 13'(weight);
-    rounded = shift == 3'd0 ? product : product + (13'd1 << (shift - 3'd1));
-    shifted = rounded >> shift;
-    weigh = shifted > 13'(LLR_LIMIT) ? 3'(LLR_LIMIT) : shifted[2:0];
+    logic [11:0] product;
+    logic [12:0] padded;
+    logic [3:0]  window;
+    logic        high;
+    logic [3:0]  rounded;
+    product = 12'(raw) * 12'(weight);
+    padded = {product, 1'b0};
+    window = 4'(padded >> shift);
+    high = |(product >> (4'(shift) + 4'd3));
+    rounded = {1'b0, window[3:1]} + 4'(window[0]);
+    weigh = high || rounded[3] ? 3'(LLR_LIMIT) : rounded[2:0];
   endfunction
 
 endpackage

@@ -7,6 +7,7 @@ module dfe_branch
   input  logic [47:0][8:0]       y,
   input  logic [20:0]            thresh,
   input  logic [27:0]            target,
+  input  logic [3:0][8:0]        target_bound,
   input  logic [4:0]             theta,
   input  logic                   pick_take,
   input  logic [7:0]             pick_diff,
@@ -22,8 +23,8 @@ module dfe_branch
   output logic [47:0]            low,
   output logic [47:0][3:0]       weight,
   output logic [47:0][3:0][6:0]  distance,
-  output logic [47:0][7:0]       msb_delta,
-  output logic [47:0][7:0]       lsb_delta,
+  output logic [47:0][6:0]       msb_raw,
+  output logic [47:0][6:0]       lsb_raw,
   output logic [1:0]             seam_take,
   output logic [1:0][7:0]        seam_diff,
   output logic [1:0][1:0]        seam_differs,
@@ -35,54 +36,66 @@ module dfe_branch
 
   for (genvar n = 0; n < 48; n++) begin : g_symbol
     logic [6:0]      threshold;
+    logic [1:0]      final_level;
+    logic [1:0]      hard;
     logic [3:0][6:0] bd;
     logic [6:0]      min01;
     logic [6:0]      min23;
     logic [6:0]      min03;
     logic [6:0]      min12;
+    logic [6:0]      msb_other;
+    logic [6:0]      msb_own;
+    logic [6:0]      lsb_other;
+    logic [6:0]      lsb_own;
     logic [1:0]      level_q;
     logic [1:0]      alternate_q;
     logic [8:0]      y_q;
     logic            low_q;
     logic [3:0]      weight_q;
     logic [3:0][6:0] distance_q;
-    logic [7:0]      msb_delta_q;
-    logic [7:0]      lsb_delta_q;
+    logic [6:0]      msb_raw_q;
+    logic [6:0]      lsb_raw_q;
 
     // margin: distance to the threshold between the level and its alternate
-    assign threshold = level[n] == 2'd0 || alternate[n] == 2'd0 ? thresh[6:0] : level[n] == 2'd3 || alternate[n] == 2'd3 ? thresh[20:14] : thresh[13:7];
+    assign threshold = threshold_of(level[n], alternate[n], thresh);
     assign margin[n] = 5'(distance_of(y[n], threshold, MARGIN_LIMIT));
     assign low_margin[n] = margin[n] < theta;
 
-    // branch distances and the two min differences of the LLR
+    // level, with the seam rewrite: a pick of the next word takes symbol 47 to its alternate
+    if (n == 47) begin : g_rewrite
+      assign final_level = pick_take ? alternate[n] : level[n];
+    end
+    else begin : g_level
+      assign final_level = level[n];
+    end
+
+    assign hard = gray(final_level);
+
+    // branch distances
     for (genvar j = 0; j < 4; j++) begin : g_target
       assign bd[j] = 7'(distance_of(y[n], target[7*j +: 7], DISTANCE_LIMIT));
     end
 
-    assign min01 = bd[0] < bd[1] ? bd[0] : bd[1];
-    assign min23 = bd[2] < bd[3] ? bd[2] : bd[3];
-    assign min03 = bd[0] < bd[3] ? bd[0] : bd[3];
-    assign min12 = bd[1] < bd[2] ? bd[1] : bd[2];
+    // nearer target of each pair, by a compare of y with the pair's bound
+    assign min01 = keeps_lower(y[n], target_bound[0]) ? bd[0] : bd[1];
+    assign min23 = keeps_lower(y[n], target_bound[1]) ? bd[2] : bd[3];
+    assign min03 = keeps_lower(y[n], target_bound[2]) ? bd[0] : bd[3];
+    assign min12 = keeps_lower(y[n], target_bound[3]) ? bd[1] : bd[2];
+
+    // raw LLR: the levels that disagree with the hard bit against those that agree
+    assign msb_other = hard[1] ? min01 : min23;
+    assign msb_own = hard[1] ? min23 : min01;
+    assign lsb_other = hard[0] ? min03 : min12;
+    assign lsb_own = hard[0] ? min12 : min03;
 
     always_ff @(posedge gated_clk) begin
+      level_q <= final_level;
       alternate_q <= alternate[n];
       y_q <= y[n];
       low_q <= low_margin[n];
       distance_q <= bd;
-      msb_delta_q <= {1'b0, min01} - {1'b0, min23};
-      lsb_delta_q <= {1'b0, min03} - {1'b0, min12};
-    end
-
-    // level, with the seam rewrite: a pick of the next word takes symbol 47 to its alternate
-    if (n == 47) begin : g_rewrite
-      always_ff @(posedge gated_clk) begin
-        level_q <= pick_take ? alternate[n] : level[n];
-      end
-    end
-    else begin : g_level
-      always_ff @(posedge gated_clk) begin
-        level_q <= level[n];
-      end
+      msb_raw_q <= msb_other > msb_own ? msb_other - msb_own : 7'd0;
+      lsb_raw_q <= lsb_other > lsb_own ? lsb_other - lsb_own : 7'd0;
     end
 
     // weight: the predecessor's margin, for symbol 0 the seam state's
@@ -143,8 +156,8 @@ module dfe_branch
     assign low[n] = low_q;
     assign weight[n] = weight_q;
     assign distance[n] = distance_q;
-    assign msb_delta[n] = msb_delta_q;
-    assign lsb_delta[n] = lsb_delta_q;
+    assign msb_raw[n] = msb_raw_q;
+    assign lsb_raw[n] = lsb_raw_q;
   end
 
 endmodule

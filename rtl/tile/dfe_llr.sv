@@ -8,8 +8,8 @@ module dfe_llr
   input  logic [47:0]            low,
   input  logic [47:0][3:0]       weight,
   input  logic [47:0][3:0][6:0]  distance,
-  input  logic [47:0][7:0]       msb_delta,
-  input  logic [47:0][7:0]       lsb_delta,
+  input  logic [47:0][6:0]       msb_raw,
+  input  logic [47:0][6:0]       lsb_raw,
   input  logic [1:0]             seam_take,
   input  logic [1:0][7:0]        seam_diff,
   input  logic [1:0][1:0]        seam_differs,
@@ -25,18 +25,8 @@ module dfe_llr
   output logic [47:0]            llr_seam_flag
 );
 
-  // max(0, min over disagreeing levels - min over agreeing ones), from the registered difference
-  function automatic logic [7:0] raw_of(input logic hard, input logic [7:0] delta);
-    logic [7:0] oriented;
-    oriented = hard ? delta : 8'(-delta);
-    raw_of = oriented[7] ? 8'd0 : oriented;
-  endfunction
-
   for (genvar n = 0; n < 48; n++) begin : g_symbol
-    logic [1:0] hard;
     logic [2:0] scale;
-    logic [7:0] msb_raw;
-    logic [7:0] lsb_raw;
     logic [7:0] msb_input;
     logic [7:0] lsb_input;
     logic [2:0] msb_llr;
@@ -49,21 +39,18 @@ module dfe_llr
     logic [3:0][6:0] distance_q;
     logic [5:0] llr_q;
 
-    assign hard = gray(level[n]);
     assign scale = shift[3*level[n] +: 3];
-    assign msb_raw = raw_of(hard[1], msb_delta[n]);
-    assign lsb_raw = raw_of(hard[0], lsb_delta[n]);
 
     // a taken seam pick replaces the bits that it changed by the weighted cost difference
     if (n == 0 || n == 47) begin : g_seam
       localparam int SIDE = n == 0 ? 0 : 1;
 
-      assign msb_input = seam_take[SIDE] && seam_differs[SIDE][1] ? seam_diff[SIDE] : msb_raw;
-      assign lsb_input = seam_take[SIDE] && seam_differs[SIDE][0] ? seam_diff[SIDE] : lsb_raw;
+      assign msb_input = seam_take[SIDE] && seam_differs[SIDE][1] ? seam_diff[SIDE] : {1'b0, msb_raw[n]};
+      assign lsb_input = seam_take[SIDE] && seam_differs[SIDE][0] ? seam_diff[SIDE] : {1'b0, lsb_raw[n]};
     end
     else begin : g_plain
-      assign msb_input = msb_raw;
-      assign lsb_input = lsb_raw;
+      assign msb_input = {1'b0, msb_raw[n]};
+      assign lsb_input = {1'b0, lsb_raw[n]};
     end
 
     assign msb_llr = weigh(msb_input, weight[n], scale);

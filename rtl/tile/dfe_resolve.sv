@@ -5,12 +5,12 @@ module dfe_resolve
   input  logic [47:0][7:0]       map,
   input  logic [47:0][6:0]       sample,
   input  logic [3:0][8:0]        first_y,
+  input  logic [3:0][1:0]        first_alternate,
   input  logic [3:0][8:0]        last_y,
+  input  logic [3:0][1:0]        last_alternate,
   input  logic [20:0]            thresh,
   input  logic [27:0]            target,
   input  logic [4:0]             theta,
-  input  logic [8:0]             bound01,
-  input  logic [8:0]             bound12,
   output logic [47:1][7:0]       composed,
   output logic [47:0][6:0]       resolved_sample,
   output logic [3:0][1:0]        first_level,
@@ -106,18 +106,10 @@ module dfe_resolve
 
       for (genvar k = 0; k < 4; k++) begin : g_pred
         logic [1:0] level;
-        logic [1:0] alternate;
-        logic [4:0] margin0;
-        logic [4:0] margin1;
-        logic [4:0] margin2;
         logic [4:0] margin;
 
         assign level = map[0][2*k +: 2];
-        assign alternate = alternate_of(level, first_y[k], bound01, bound12);
-        assign margin0 = 5'(distance_of(first_y[k], thresh[6:0], MARGIN_LIMIT));
-        assign margin1 = 5'(distance_of(first_y[k], thresh[13:7], MARGIN_LIMIT));
-        assign margin2 = 5'(distance_of(first_y[k], thresh[20:14], MARGIN_LIMIT));
-        assign margin = level == 2'd0 || alternate == 2'd0 ? margin0 : level == 2'd3 || alternate == 2'd3 ? margin2 : margin1;
+        assign margin = 5'(distance_of(first_y[k], threshold_of(level, first_alternate[k], thresh), MARGIN_LIMIT));
 
         always_ff @(posedge gated_clk) begin
           level_q[k] <= level;
@@ -158,18 +150,12 @@ module dfe_resolve
       for (genvar k = 0; k < 4; k++) begin : g_pred
         logic [1:0] level;
         logic [1:0] alternate;
-        logic [4:0] margin0;
-        logic [4:0] margin1;
-        logic [4:0] margin2;
 
         assign level = map[47][2*k +: 2];
-        assign alternate = alternate_of(level, last_y[k], bound01, bound12);
-        assign margin0 = 5'(distance_of(last_y[k], thresh[6:0], MARGIN_LIMIT));
-        assign margin1 = 5'(distance_of(last_y[k], thresh[13:7], MARGIN_LIMIT));
-        assign margin2 = 5'(distance_of(last_y[k], thresh[20:14], MARGIN_LIMIT));
+        assign alternate = last_alternate[k];
 
         always_ff @(posedge gated_clk) begin
-          margin_q[k] <= level == 2'd0 || alternate == 2'd0 ? margin0 : level == 2'd3 || alternate == 2'd3 ? margin2 : margin1;
+          margin_q[k] <= 5'(distance_of(last_y[k], threshold_of(level, alternate, thresh), MARGIN_LIMIT));
           alternate_q[k] <= alternate;
           distance_q[k] <= 7'(distance_of(last_y[k], target[7*level +: 7], DISTANCE_LIMIT));
           alternate_distance_q[k] <= 7'(distance_of(last_y[k], target[7*alternate +: 7], DISTANCE_LIMIT));

@@ -5,10 +5,14 @@ module dfe_slicer
   input  logic [47:0][6:0]      sample,
   input  logic [2:0][3:0][7:0]  effective,
   input  logic [3:0][7:0]       feedback,
+  input  logic [8:0]            bound01,
+  input  logic [8:0]            bound12,
   output logic [47:0][7:0]      map,
   output logic [47:0][6:0]      sliced_sample,
   output logic [3:0][8:0]       first_y,
-  output logic [3:0][8:0]       last_y
+  output logic [3:0][1:0]       first_alternate,
+  output logic [3:0][8:0]       last_y,
+  output logic [3:0][1:0]       last_alternate
 );
 
   for (genvar n = 0; n < 48; n++) begin : g_symbol
@@ -35,21 +39,30 @@ module dfe_slicer
     assign map[n] = map_q;
     assign sliced_sample[n] = sample_q;
 
-    // seam symbols keep y under each predecessor
+    // seam symbols keep y and the alternate under each predecessor
     if (n == 0 || n == 47) begin : g_seam
+      logic [3:0][8:0] y;
       logic [3:0][8:0] y_q;
+      logic [3:0][1:0] alternate_q;
+
+      for (genvar k = 0; k < 4; k++) begin : g_seam_pred
+        assign y[k] = 9'(signed'(sample[n])) + 9'(signed'(feedback[k]));
+      end
 
       always_ff @(posedge gated_clk) begin
         for (int k = 0; k < 4; k++) begin
-          y_q[k] <= 9'(signed'(sample[n])) + 9'(signed'(feedback[k]));
+          y_q[k] <= y[k];
+          alternate_q[k] <= alternate_of(candidates[2*k +: 2], y[k], bound01, bound12);
         end
       end
 
       if (n == 0) begin : g_first
         assign first_y = y_q;
+        assign first_alternate = alternate_q;
       end
       else begin : g_last
         assign last_y = y_q;
+        assign last_alternate = alternate_q;
       end
     end
   end

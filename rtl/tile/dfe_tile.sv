@@ -89,17 +89,18 @@ module dfe_tile
   logic                 s7_load;
   logic [2:0][3:0][7:0] s0_effective;
   logic [3:0][7:0]      s0_feedback;
+  logic [8:0]           s0_bound01;
+  logic [8:0]           s0_bound12;
   logic [20:0]          s1_thresh;
   logic [27:0]          s1_target;
   logic [4:0]           s1_theta;
-  logic [8:0]           s1_bound01;
-  logic [8:0]           s1_bound12;
   logic [4:0]           s3_theta;
   logic [3:0][7:0]      s4_feedback;
   logic [8:0]           s4_bound01;
   logic [8:0]           s4_bound12;
   logic [20:0]          s5_thresh;
   logic [27:0]          s5_target;
+  logic [3:0][8:0]      s5_target_bound;
   logic [4:0]           s5_theta;
   logic [27:0]          s6_target;
   logic [11:0]          s6_shift;
@@ -110,39 +111,40 @@ module dfe_tile
   logic [11:0]          s7_shift;
 
   dfe_tile_config u_config (
-    .core_clk     (core_clk),
-    .gated_clk    (config_clk),
-    .reset        (rst_q),
-    .cfg_load     (cfg_load),
-    .cfg_tap      (cfg_tap),
-    .cfg_thresh   (cfg_thresh),
-    .cfg_target   (cfg_target),
-    .cfg_shift    (cfg_shift),
-    .cfg_theta    (cfg_theta),
-    .cfg_errshift (cfg_errshift),
-    .loading      (loading),
-    .s7_load      (s7_load),
-    .s0_effective (s0_effective),
-    .s0_feedback  (s0_feedback),
-    .s1_thresh    (s1_thresh),
-    .s1_target    (s1_target),
-    .s1_theta     (s1_theta),
-    .s1_bound01   (s1_bound01),
-    .s1_bound12   (s1_bound12),
-    .s3_theta     (s3_theta),
-    .s4_feedback  (s4_feedback),
-    .s4_bound01   (s4_bound01),
-    .s4_bound12   (s4_bound12),
-    .s5_thresh    (s5_thresh),
-    .s5_target    (s5_target),
-    .s5_theta     (s5_theta),
-    .s6_target    (s6_target),
-    .s6_shift     (s6_shift),
-    .s6_errshift  (s6_errshift),
-    .s7_tap       (s7_tap),
-    .s7_thresh    (s7_thresh),
-    .s7_target    (s7_target),
-    .s7_shift     (s7_shift)
+    .core_clk        (core_clk),
+    .gated_clk       (config_clk),
+    .reset           (rst_q),
+    .cfg_load        (cfg_load),
+    .cfg_tap         (cfg_tap),
+    .cfg_thresh      (cfg_thresh),
+    .cfg_target      (cfg_target),
+    .cfg_shift       (cfg_shift),
+    .cfg_theta       (cfg_theta),
+    .cfg_errshift    (cfg_errshift),
+    .loading         (loading),
+    .s7_load         (s7_load),
+    .s0_effective    (s0_effective),
+    .s0_feedback     (s0_feedback),
+    .s0_bound01      (s0_bound01),
+    .s0_bound12      (s0_bound12),
+    .s1_thresh       (s1_thresh),
+    .s1_target       (s1_target),
+    .s1_theta        (s1_theta),
+    .s3_theta        (s3_theta),
+    .s4_feedback     (s4_feedback),
+    .s4_bound01      (s4_bound01),
+    .s4_bound12      (s4_bound12),
+    .s5_thresh       (s5_thresh),
+    .s5_target       (s5_target),
+    .s5_target_bound (s5_target_bound),
+    .s5_theta        (s5_theta),
+    .s6_target       (s6_target),
+    .s6_shift        (s6_shift),
+    .s6_errshift     (s6_errshift),
+    .s7_tap          (s7_tap),
+    .s7_thresh       (s7_thresh),
+    .s7_target       (s7_target),
+    .s7_shift        (s7_shift)
   );
 
   // S0: input registers
@@ -162,17 +164,23 @@ module dfe_tile
   logic [47:0][7:0] s1_map;
   logic [47:0][6:0] s1_sample;
   logic [3:0][8:0]  s1_first_y;
+  logic [3:0][1:0]  s1_first_alternate;
   logic [3:0][8:0]  s1_last_y;
+  logic [3:0][1:0]  s1_last_alternate;
 
   dfe_slicer u_slicer (
-    .gated_clk     (front_clk),
-    .sample        (s0_sample),
-    .effective     (s0_effective),
-    .feedback      (s0_feedback),
-    .map           (s1_map),
-    .sliced_sample (s1_sample),
-    .first_y       (s1_first_y),
-    .last_y        (s1_last_y)
+    .gated_clk       (front_clk),
+    .sample          (s0_sample),
+    .effective       (s0_effective),
+    .feedback        (s0_feedback),
+    .bound01         (s0_bound01),
+    .bound12         (s0_bound12),
+    .map             (s1_map),
+    .sliced_sample   (s1_sample),
+    .first_y         (s1_first_y),
+    .first_alternate (s1_first_alternate),
+    .last_y          (s1_last_y),
+    .last_alternate  (s1_last_alternate)
   );
 
   // S2 and S3: resolve and seam tables
@@ -191,12 +199,12 @@ module dfe_tile
     .map             (s1_map),
     .sample          (s1_sample),
     .first_y         (s1_first_y),
+    .first_alternate (s1_first_alternate),
     .last_y          (s1_last_y),
+    .last_alternate  (s1_last_alternate),
     .thresh          (s1_thresh),
     .target          (s1_target),
     .theta           (s1_theta),
-    .bound01         (s1_bound01),
-    .bound12         (s1_bound12),
     .composed        (s3_composed),
     .resolved_sample (s3_sample),
     .first_level     (s3_first_level),
@@ -302,8 +310,8 @@ module dfe_tile
   logic [47:0]           s6_low;
   logic [47:0][3:0]      s6_weight;
   logic [47:0][3:0][6:0] s6_distance;
-  logic [47:0][7:0]      s6_msb_delta;
-  logic [47:0][7:0]      s6_lsb_delta;
+  logic [47:0][6:0]      s6_msb_raw;
+  logic [47:0][6:0]      s6_lsb_raw;
   logic [1:0]            s6_seam_take;
   logic [1:0][7:0]       s6_seam_diff;
   logic [1:0][1:0]       s6_seam_differs;
@@ -316,6 +324,7 @@ module dfe_tile
     .y                (s5_y),
     .thresh           (s5_thresh),
     .target           (s5_target),
+    .target_bound     (s5_target_bound),
     .theta            (s5_theta),
     .pick_take        (pick_take),
     .pick_diff        (pick_diff),
@@ -331,8 +340,8 @@ module dfe_tile
     .low              (s6_low),
     .weight           (s6_weight),
     .distance         (s6_distance),
-    .msb_delta        (s6_msb_delta),
-    .lsb_delta        (s6_lsb_delta),
+    .msb_raw          (s6_msb_raw),
+    .lsb_raw          (s6_lsb_raw),
     .seam_take        (s6_seam_take),
     .seam_diff        (s6_seam_diff),
     .seam_differs     (s6_seam_differs),
@@ -357,8 +366,8 @@ module dfe_tile
     .low           (s6_low),
     .weight        (s6_weight),
     .distance      (s6_distance),
-    .msb_delta     (s6_msb_delta),
-    .lsb_delta     (s6_lsb_delta),
+    .msb_raw       (s6_msb_raw),
+    .lsb_raw       (s6_lsb_raw),
     .seam_take     (s6_seam_take),
     .seam_diff     (s6_seam_diff),
     .seam_differs  (s6_seam_differs),

@@ -15,17 +15,18 @@ module dfe_tile_config
   output logic                  s7_load,
   output logic [2:0][3:0][7:0]  s0_effective,
   output logic [3:0][7:0]       s0_feedback,
+  output logic [8:0]            s0_bound01,
+  output logic [8:0]            s0_bound12,
   output logic [20:0]           s1_thresh,
   output logic [27:0]           s1_target,
   output logic [4:0]            s1_theta,
-  output logic [8:0]            s1_bound01,
-  output logic [8:0]            s1_bound12,
   output logic [4:0]            s3_theta,
   output logic [3:0][7:0]       s4_feedback,
   output logic [8:0]            s4_bound01,
   output logic [8:0]            s4_bound12,
   output logic [20:0]           s5_thresh,
   output logic [27:0]           s5_target,
+  output logic [3:0][8:0]       s5_target_bound,
   output logic [4:0]            s5_theta,
   output logic [27:0]           s6_target,
   output logic [11:0]           s6_shift,
@@ -56,7 +57,7 @@ module dfe_tile_config
   assign loading = cfg_load || |load_q;
   assign s7_load = reset || load_q[7];
 
-  // copy 0, with the slicer's effective thresholds and feedback worked out from the ports
+  // copy 0, with the slicer's effective thresholds, feedback and bounds worked out from the ports
   logic [5:0]           tap0_q;
   logic [20:0]          thresh0_q;
   logic [27:0]          target0_q;
@@ -65,6 +66,8 @@ module dfe_tile_config
   logic [2:0]           errshift0_q;
   logic [2:0][3:0][7:0] effective0_q;
   logic [3:0][7:0]      feedback0_q;
+  logic [8:0]           bound01_0_q;
+  logic [8:0]           bound12_0_q;
   logic [3:0][7:0]      port_feedback;
 
   assign port_feedback = feedback_of(cfg_tap);
@@ -78,6 +81,8 @@ module dfe_tile_config
       theta0_q <= cfg_theta;
       errshift0_q <= cfg_errshift;
       feedback0_q <= port_feedback;
+      bound01_0_q <= bound_of(cfg_thresh[6:0], cfg_thresh[13:7]);
+      bound12_0_q <= bound_of(cfg_thresh[13:7], cfg_thresh[20:14]);
       for (int j = 0; j < 3; j++) begin
         for (int k = 0; k < 4; k++) begin
           effective0_q[j][k] <= effective_of(cfg_thresh[7*j +: 7], port_feedback[k]);
@@ -88,16 +93,16 @@ module dfe_tile_config
 
   assign s0_effective = effective0_q;
   assign s0_feedback = feedback0_q;
+  assign s0_bound01 = bound01_0_q;
+  assign s0_bound12 = bound12_0_q;
 
-  // copy 1, with the alternate's bounds
+  // copies 1 to 3
   logic [5:0]  tap1_q;
   logic [20:0] thresh1_q;
   logic [27:0] target1_q;
   logic [11:0] shift1_q;
   logic [4:0]  theta1_q;
   logic [2:0]  errshift1_q;
-  logic [8:0]  bound01_1_q;
-  logic [8:0]  bound12_1_q;
 
   always_ff @(posedge gated_clk) begin
     if (enable[1]) begin
@@ -107,18 +112,13 @@ module dfe_tile_config
       shift1_q <= shift0_q;
       theta1_q <= theta0_q;
       errshift1_q <= errshift0_q;
-      bound01_1_q <= bound_of(thresh0_q[6:0], thresh0_q[13:7]);
-      bound12_1_q <= bound_of(thresh0_q[13:7], thresh0_q[20:14]);
     end
   end
 
   assign s1_thresh = thresh1_q;
   assign s1_target = target1_q;
   assign s1_theta = theta1_q;
-  assign s1_bound01 = bound01_1_q;
-  assign s1_bound12 = bound12_1_q;
 
-  // copies 2 and 3
   logic [5:0]  tap2_q;
   logic [20:0] thresh2_q;
   logic [27:0] target2_q;
@@ -182,13 +182,14 @@ module dfe_tile_config
   assign s4_bound01 = bound01_4_q;
   assign s4_bound12 = bound12_4_q;
 
-  // copies 5 to 7
+  // copies 5 to 7, with the bounds that pick the nearer target of each LLR pair
   logic [5:0]  tap5_q;
   logic [20:0] thresh5_q;
   logic [27:0] target5_q;
   logic [11:0] shift5_q;
   logic [4:0]  theta5_q;
   logic [2:0]  errshift5_q;
+  logic [3:0][8:0] target_bound5_q;
   logic [5:0]  tap6_q;
   logic [20:0] thresh6_q;
   logic [27:0] target6_q;
@@ -207,6 +208,10 @@ module dfe_tile_config
       shift5_q <= shift4_q;
       theta5_q <= theta4_q;
       errshift5_q <= errshift4_q;
+      target_bound5_q[0] <= bound_of(target4_q[6:0], target4_q[13:7]);
+      target_bound5_q[1] <= bound_of(target4_q[20:14], target4_q[27:21]);
+      target_bound5_q[2] <= bound_of(target4_q[6:0], target4_q[27:21]);
+      target_bound5_q[3] <= bound_of(target4_q[13:7], target4_q[20:14]);
     end
     if (enable[6]) begin
       tap6_q <= tap5_q;
@@ -225,6 +230,7 @@ module dfe_tile_config
 
   assign s5_thresh = thresh5_q;
   assign s5_target = target5_q;
+  assign s5_target_bound = target_bound5_q;
   assign s5_theta = theta5_q;
   assign s6_target = target6_q;
   assign s6_shift = shift6_q;
