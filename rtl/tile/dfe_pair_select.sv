@@ -1,9 +1,9 @@
 module dfe_pair_select
   import dfe_pkg::REESTIMATORS;
 (
-  input  logic [45:0]                 low,
+  input  logic [45:0]                low,
   output logic [23*REESTIMATORS-1:0] select,
-  output logic [22:0]                 served
+  output logic [22:0]                served
 );
 
   localparam int PAIRS = 23;
