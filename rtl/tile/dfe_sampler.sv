@@ -39,17 +39,30 @@ module dfe_sampler
   end
 
   // S6: the sampled symbol
+  logic [1:0] selected_level;
+  logic [8:0] selected_y;
   logic       sample_valid_q;
   logic [1:0] sample_level_q;
   logic [8:0] sample_y_q;
+
+  always_comb begin
+    selected_level = 2'd0;
+    selected_y = 9'd0;
+    for (int n = 0; n < SYMBOLS; n++) begin
+      if (index_q == 6'(n)) begin
+        selected_level = level[n];
+        selected_y = y[n];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     sample_valid_q <= !reset && sample;
   end
 
   always_ff @(posedge gated_clk) begin
-    sample_level_q <= level[index_q];
-    sample_y_q <= y[index_q];
+    sample_level_q <= selected_level;
+    sample_y_q <= selected_y;
   end
 
   // S7: error bin, histogram address
