@@ -16,10 +16,10 @@ module dfe_resolve
   output logic [3:0][1:0]        first_level,
   output logic [3:0]             first_low,
   output logic [5:0][7:0]        first_cost,
-  output logic [3:0][1:0]        table_level,
-  output logic [3:0][4:0]        table_margin,
-  output logic [3:0][1:0]        table_alternate,
-  output logic [3:0][7:0]        table_delta
+  output logic [3:0][1:0]        seam_level,
+  output logic [3:0][4:0]        seam_margin,
+  output logic [3:0][1:0]        seam_alternate,
+  output logic [3:0][7:0]        seam_delta
 );
 
   // (later o earlier)(k) = later(earlier(k))
@@ -163,12 +163,8 @@ module dfe_resolve
       end
 
 
-      // S3: seam tables indexed by symbol 0's level, through F_46 and F_47
+      // S3: seam tables indexed by symbol 0's level, through F_46 and F_47; the seam registers them
       logic [3:0][7:0] delta;
-      logic [3:0][1:0] level_q;
-      logic [3:0][4:0] table_margin_q;
-      logic [3:0][1:0] table_alternate_q;
-      logic [3:0][7:0] delta_q;
 
       for (genvar k = 0; k < 4; k++) begin : g_pred_delta
         assign delta[k] = {1'b0, distance_q[k]} - {1'b0, alternate_distance_q[k]};
@@ -178,19 +174,11 @@ module dfe_resolve
         logic [1:0] pred;
 
         assign pred = late[3][45][2*start +: 2];
-
-        always_ff @(posedge gated_clk) begin
-          level_q[start] <= late[3][46][2*start +: 2];
-          table_margin_q[start] <= margin_q[pred];
-          table_alternate_q[start] <= alternate_q[pred];
-          delta_q[start] <= delta[pred];
-        end
+        assign seam_level[start] = late[3][46][2*start +: 2];
+        assign seam_margin[start] = margin_q[pred];
+        assign seam_alternate[start] = alternate_q[pred];
+        assign seam_delta[start] = delta[pred];
       end
-
-      assign table_level = level_q;
-      assign table_margin = table_margin_q;
-      assign table_alternate = table_alternate_q;
-      assign table_delta = delta_q;
     end
   end
 

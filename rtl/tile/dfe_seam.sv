@@ -9,10 +9,10 @@ module dfe_seam
   input  logic [3:0][1:0] first_level,
   input  logic [3:0]      first_low,
   input  logic [5:0][7:0] first_cost,
-  input  logic [3:0][1:0] table_level,
-  input  logic [3:0][4:0] table_margin,
-  input  logic [3:0][1:0] table_alternate,
-  input  logic [3:0][7:0] table_delta,
+  input  logic [3:0][1:0] seam_level,
+  input  logic [3:0][4:0] seam_margin,
+  input  logic [3:0][1:0] seam_alternate,
+  input  logic [3:0][7:0] seam_delta,
   output logic            take,
   output logic [1:0]      decided_start,
   output logic [1:0]      alternate_start,
@@ -24,6 +24,19 @@ module dfe_seam
   output logic            first_follows,
   output logic [1:0]      first_differs
 );
+
+  // S3: seam tables, kept beside the state
+  logic [3:0][1:0] table_level_q;
+  logic [3:0][4:0] table_margin_q;
+  logic [3:0][1:0] table_alternate_q;
+  logic [3:0][7:0] table_delta_q;
+
+  always_ff @(posedge gated_clk) begin
+    table_level_q <= seam_level;
+    table_margin_q <= seam_margin;
+    table_alternate_q <= seam_alternate;
+    table_delta_q <= seam_delta;
+  end
 
   // state of the previous valid word's symbol 47; delta is dp - dq
   logic [1:0] lp_q;
@@ -68,14 +81,14 @@ module dfe_seam
   logic [1:0] alternate_alternate;
   logic [7:0] alternate_delta;
 
-  assign decided_level = table_level[decided_start];
-  assign decided_margin = table_margin[decided_start];
-  assign decided_alternate = table_alternate[decided_start];
-  assign decided_delta = table_delta[decided_start];
-  assign alternate_level = table_level[alternate_start];
-  assign alternate_margin = table_margin[alternate_start];
-  assign alternate_alternate = table_alternate[alternate_start];
-  assign alternate_delta = table_delta[alternate_start];
+  assign decided_level = table_level_q[decided_start];
+  assign decided_margin = table_margin_q[decided_start];
+  assign decided_alternate = table_alternate_q[decided_start];
+  assign decided_delta = table_delta_q[decided_start];
+  assign alternate_level = table_level_q[alternate_start];
+  assign alternate_margin = table_margin_q[alternate_start];
+  assign alternate_alternate = table_alternate_q[alternate_start];
+  assign alternate_delta = table_delta_q[alternate_start];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin

@@ -189,10 +189,10 @@ module dfe_tile
   logic [3:0][1:0]  s3_first_level;
   logic [3:0]       s3_first_low;
   logic [5:0][7:0]  s3_first_cost;
-  logic [3:0][1:0]  s3_table_level;
-  logic [3:0][4:0]  s3_table_margin;
-  logic [3:0][1:0]  s3_table_alternate;
-  logic [3:0][7:0]  s3_table_delta;
+  logic [3:0][1:0]  seam_level;
+  logic [3:0][4:0]  seam_margin;
+  logic [3:0][1:0]  seam_alternate;
+  logic [3:0][7:0]  seam_delta;
 
   dfe_resolve u_resolve (
     .gated_clk       (front_clk),
@@ -210,10 +210,10 @@ module dfe_tile
     .first_level     (s3_first_level),
     .first_low       (s3_first_low),
     .first_cost      (s3_first_cost),
-    .table_level     (s3_table_level),
-    .table_margin    (s3_table_margin),
-    .table_alternate (s3_table_alternate),
-    .table_delta     (s3_table_delta)
+    .seam_level      (seam_level),
+    .seam_margin     (seam_margin),
+    .seam_alternate  (seam_alternate),
+    .seam_delta      (seam_delta)
   );
 
   // S4: seam loop
@@ -237,10 +237,10 @@ module dfe_tile
     .first_level     (s3_first_level),
     .first_low       (s3_first_low),
     .first_cost      (s3_first_cost),
-    .table_level     (s3_table_level),
-    .table_margin    (s3_table_margin),
-    .table_alternate (s3_table_alternate),
-    .table_delta     (s3_table_delta),
+    .seam_level      (seam_level),
+    .seam_margin     (seam_margin),
+    .seam_alternate  (seam_alternate),
+    .seam_delta      (seam_delta),
     .take            (take),
     .decided_start   (decided_start),
     .alternate_start (alternate_start),
