@@ -7,3 +7,22 @@ EQUIVALENCE := eqcheck
 TILE_SYNTHESIS_SCRIPT := tools/synth_tile.tcl
 tile_synthesis = $(SYNTHESIS) --run-record $(1)/run.json $(TILE_SYNTHESIS_SCRIPT) $(1) $(2) $(3) > $(1)/log.txt 2>&1 \
 	|| { tail -30 $(1)/log.txt; exit 1; }
+
+# tile equivalence: working folder, netlist, synthesis stages, sources
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real folder with
+# its inputs one folder below.
+TILE_EQUIVALENCE_JOB := tools/eqcheck_tile.yaml
+TILE_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+	SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz))
+define tile_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTHESIS) ref --top dfe_tile $(addprefix --lib ,$(TILE_LIBERTY)) --remove-port scan_out --findings $(1)/findings.txt \
+		-o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	tclsh tools/eqcheck_tile.tcl $(2) $(1)/in/net.v
+	cp -r $(3) $(1)/in/stages
+	cd $$(realpath $(1)) && $(EQUIVALENCE) --config $(realpath $(TILE_EQUIVALENCE_JOB)) > log.txt 2>&1 \
+		|| { tail -20 log.txt; exit 1; }
+	tail -2 $(1)/log.txt
+endef
