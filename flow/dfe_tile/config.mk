@@ -1,0 +1,62 @@
+TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TILE_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)
+export TILE_FLOW_DIR
+
+export DESIGN_NAME = dfe_tile
+export DESIGN_NICKNAME = dfe_tile
+export PLATFORM = asap7
+export NUM_CORES = 4
+
+# timing at the slow corner, with all three thresholds
+export SDC_FILE = $(TILE_ROOT)/constraints/dfe_tile.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# outline
+# The width gives 48 symbol columns over the core. The height holds the first synthesis, with every flop as
+# its scan twin and the taps, at the starting utilization.
+TILE_WIDTH = 92
+TILE_SYNTH_AREA = 10987.430
+TILE_SYNTH_FLOPS = 11425
+TILE_UTILIZATION = 0.58
+TILE_MARGIN_X = 0.54
+TILE_MARGIN_Y = 1.08
+TILE_CORE_SITES = 1684
+TILE_ROWS := $(shell awk 'BEGIN { \
+  width = $(TILE_CORE_SITES) * 0.054; \
+  area = $(TILE_SYNTH_AREA) + $(TILE_SYNTH_FLOPS) * (0.3645 - 0.2916); \
+  taps = (2 + width / 50) * 0.108 * 0.27; \
+  printf "%d", area / ($(TILE_UTILIZATION) * width * 0.27 - taps) + 0.5 }')
+TILE_CORE_RIGHT := $(shell awk 'BEGIN { printf "%.3f", $(TILE_MARGIN_X) + $(TILE_CORE_SITES) * 0.054 }')
+TILE_CORE_TOP := $(shell awk 'BEGIN { printf "%.3f", $(TILE_MARGIN_Y) + $(TILE_ROWS) * 0.27 }')
+TILE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", $(TILE_CORE_TOP) + $(TILE_MARGIN_Y) }')
+export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA = $(TILE_MARGIN_X) $(TILE_MARGIN_Y) $(TILE_CORE_RIGHT) $(TILE_CORE_TOP)
+export TILE_COLUMNS = 48
+export TILE_UTILIZATION
+
+# floorplan: pins by edge, scan flops, grid
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/dont_use.tcl
+export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TILE_FLOW_DIR)/floorplan_view.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export TILE_PIN_LAYER = M5
+export TILE_SUPPLY_LAYER = M6
+
+# placement: registers by column and band, then the chains, then the rest
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/columns.tcl
+export TILE_SEAM_REGISTERS ?= u_seam.* u_resolve.g_symbol?47?.g_last.level_q* u_resolve.g_symbol?47?.g_last.table_* u_resolve.g_symbol?47?.g_last.delta_q*
+export TILE_SOUTH_REGISTERS ?= u_config.* u_sampler.*
+export TILE_REESTIMATOR_REGISTERS ?= u_reestimation.g_reestimator*
+export TILE_SOUTH_BAND_ROW = 8
+export TILE_REESTIMATOR_BAND_ROWS_FROM_TOP = 16
+export TILE_SCAN_CHAINS = 4
+export PLACE_DENSITY = 0.64
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/placed.tcl
+export SKIP_REPORT_METRICS = 1
