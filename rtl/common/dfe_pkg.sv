@@ -26,15 +26,16 @@ package dfe_pkg;
     feedback_of[3] = -triple;
   endfunction
 
-  // t + h * L(k), clamped to -64..64, which keeps every compare with a 7-bit sample exact
+  // t + h * L(k) + 64, clamped to 0..128, so that a sample x is at or above the threshold exactly when its
+  // offset binary x + 64 is at or above this value
   function automatic logic [7:0] effective_of(input logic [6:0] threshold, input logic [7:0] feedback);
     logic signed [8:0] sum;
-    sum = 9'(signed'(threshold)) - 9'(signed'(feedback));
-    if (sum < -9'sd64) begin
-      effective_of = -8'sd64;
+    sum = 9'(signed'(threshold)) - 9'(signed'(feedback)) + 9'sd64;
+    if (sum < 9'sd0) begin
+      effective_of = 8'd0;
     end
-    else if (sum > 9'sd64) begin
-      effective_of = 8'sd64;
+    else if (sum > 9'sd128) begin
+      effective_of = 8'd128;
     end
     else begin
       effective_of = sum[7:0];

@@ -16,16 +16,19 @@ module dfe_slicer
 );
 
   for (genvar n = 0; n < 48; n++) begin : g_symbol
+    logic [7:0] offset;
     logic [7:0] candidates;
     logic [7:0] map_q;
     logic [6:0] sample_q;
 
-    // level under each predecessor k: x against t_j + h * L(k)
+    // level under each predecessor k: x against t_j + h * L(k), both in offset binary
+    assign offset = {1'b0, ~sample[n][6], sample[n][5:0]};
+
     for (genvar k = 0; k < 4; k++) begin : g_pred
       logic [2:0] above;
 
       for (genvar j = 0; j < 3; j++) begin : g_threshold
-        assign above[j] = 8'(signed'(sample[n])) >= signed'(effective[j][k]);
+        assign above[j] = offset >= effective[j][k];
       end
 
       assign candidates[2*k +: 2] = 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
