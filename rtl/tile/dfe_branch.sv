@@ -48,8 +48,8 @@ module dfe_branch
     logic [6:0]      lsb_other;
     logic [6:0]      lsb_own;
     logic [1:0]      level_q;
-    logic [1:0]      alternate_q;
-    logic [8:0]      y_q;
+    logic [1:0]      alternate_n_q;
+    logic [8:0]      y_n_q;
     logic            low_q;
     logic [3:0]      weight_q;
     logic [3:0][6:0] distance_q;
@@ -88,10 +88,11 @@ module dfe_branch
     assign lsb_other = hard[0] ? min03 : min12;
     assign lsb_own = hard[0] ? min12 : min03;
 
+    // pass-through registers alternate in polarity, so each inverting flop output feeds the next stage directly
     always_ff @(posedge gated_clk) begin
       level_q <= final_level;
-      alternate_q <= alternate[n];
-      y_q <= y[n];
+      alternate_n_q <= ~alternate[n];
+      y_n_q <= ~y[n];
       low_q <= low_margin[n];
       distance_q <= bd;
       msb_raw_q <= msb_other > msb_own ? msb_other - msb_own : 7'd0;
@@ -151,8 +152,8 @@ module dfe_branch
     end
 
     assign branch_level[n] = level_q;
-    assign branch_alternate[n] = alternate_q;
-    assign branch_y[n] = y_q;
+    assign branch_alternate[n] = ~alternate_n_q;
+    assign branch_y[n] = ~y_n_q;
     assign low[n] = low_q;
     assign weight[n] = weight_q;
     assign distance[n] = distance_q;

@@ -35,7 +35,7 @@ module dfe_decide
     logic [8:0] equalized;
     logic [1:0] resolved_q;
     logic [6:0] sample_q;
-    logic [1:0] level_q;
+    logic [1:0] level_n_q;
     logic [1:0] alternate_q;
     logic [8:0] y_q;
 
@@ -81,16 +81,16 @@ module dfe_decide
       assign resolved[n] = resolved_q;
     end
 
-    // S5: y under the decided predecessor, alternate
+    // S5: y under the decided predecessor, alternate; the level passes through inverted
     assign equalized = 9'(signed'(sample_q)) + 9'(signed'(feedback[pred]));
 
     always_ff @(posedge gated_clk) begin
-      level_q <= resolved_q;
+      level_n_q <= ~resolved_q;
       alternate_q <= alternate_of(resolved_q, equalized, bound01, bound12);
       y_q <= equalized;
     end
 
-    assign level[n] = level_q;
+    assign level[n] = ~level_n_q;
     assign alternate[n] = alternate_q;
     assign y[n] = y_q;
   end

@@ -31,12 +31,12 @@ module dfe_llr
     logic [7:0] lsb_input;
     logic [2:0] msb_llr;
     logic [2:0] lsb_llr;
-    logic [1:0] level_q;
+    logic [1:0] level_n_q;
     logic [1:0] alternate_q;
     logic [8:0] y_q;
-    logic       low_q;
-    logic [3:0] weight_q;
-    logic [3:0][6:0] distance_q;
+    logic       low_n_q;
+    logic [3:0] weight_n_q;
+    logic [3:0][6:0] distance_n_q;
     logic [5:0] llr_q;
 
     assign scale = shift[3*level[n] +: 3];
@@ -56,13 +56,14 @@ module dfe_llr
     assign msb_llr = weigh(msb_input, weight[n], scale);
     assign lsb_llr = weigh(lsb_input, weight[n], scale);
 
+    // pass-through registers alternate in polarity, so each inverting flop output feeds the next stage directly
     always_ff @(posedge gated_clk) begin
-      level_q <= level[n];
+      level_n_q <= ~level[n];
       alternate_q <= alternate[n];
       y_q <= y[n];
-      low_q <= low[n];
-      weight_q <= weight[n];
-      distance_q <= distance[n];
+      low_n_q <= ~low[n];
+      weight_n_q <= ~weight[n];
+      distance_n_q <= ~distance[n];
     end
 
     // seam members that no pick could consider lose both LLRs
@@ -85,12 +86,12 @@ module dfe_llr
       assign llr_seam_flag[n] = 1'b0;
     end
 
-    assign llr_level[n] = level_q;
+    assign llr_level[n] = ~level_n_q;
     assign llr_alternate[n] = alternate_q;
     assign llr_y[n] = y_q;
-    assign llr_low[n] = low_q;
-    assign llr_weight[n] = weight_q;
-    assign llr_distance[n] = distance_q;
+    assign llr_low[n] = ~low_n_q;
+    assign llr_weight[n] = ~weight_n_q;
+    assign llr_distance[n] = ~distance_n_q;
     assign llr[n] = llr_q;
   end
 

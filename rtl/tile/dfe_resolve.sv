@@ -76,14 +76,15 @@ module dfe_resolve
 
   for (genvar n = 0; n < 48; n++) begin : g_symbol
     logic [6:0] middle_sample_q;
-    logic [6:0] late_sample_q;
+    logic [6:0] late_sample_n_q;
 
+    // pass-through registers alternate in polarity, so each inverting flop output feeds the next stage directly
     always_ff @(posedge gated_clk) begin
       middle_sample_q <= sample[n];
-      late_sample_q <= middle_sample_q;
+      late_sample_n_q <= ~middle_sample_q;
     end
 
-    assign resolved_sample[n] = late_sample_q;
+    assign resolved_sample[n] = ~late_sample_n_q;
 
     if (n >= 1) begin : g_prefix
       logic [7:0] prefix_q;

@@ -19,7 +19,7 @@ module dfe_slicer
     logic [7:0] offset;
     logic [7:0] candidates;
     logic [7:0] map_q;
-    logic [6:0] sample_q;
+    logic [6:0] sample_n_q;
 
     // level under each predecessor k: x against t_j + h * L(k), both in offset binary
     assign offset = {1'b0, ~sample[n][6], sample[n][5:0]};
@@ -34,13 +34,14 @@ module dfe_slicer
       assign candidates[2*k +: 2] = 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
     end
 
+    // pass-through registers alternate in polarity, so each inverting flop output feeds the next stage directly
     always_ff @(posedge gated_clk) begin
       map_q <= candidates;
-      sample_q <= sample[n];
+      sample_n_q <= ~sample[n];
     end
 
     assign map[n] = map_q;
-    assign sliced_sample[n] = sample_q;
+    assign sliced_sample[n] = ~sample_n_q;
 
     // seam symbols keep y and the alternate under each predecessor
     if (n == 0 || n == 47) begin : g_seam
