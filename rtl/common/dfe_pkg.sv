@@ -1,6 +1,6 @@
 package dfe_pkg;
 
-  localparam int REESTIMATORS = 6;
+  localparam int REESTIMATORS = 4;
   localparam int SYMBOLS = 48;
 
   localparam int MARGIN_LIMIT = 31;
