@@ -127,7 +127,7 @@ Re-estimation
 
 Inside a word the symbols form 23 fixed pairs ``(2q+1, 2q+2)``, ``q = 0 .. 22``. Symbols 0 and 47 belong only
 to seam pairs. A pair is a candidate when either member is low-margin. The first ``REESTIMATORS`` candidates, in
-symbol order, go to the re-estimators (``REESTIMATORS`` is 6). For a pair ``(a, b)`` with decided levels
+symbol order, go to the re-estimators (``REESTIMATORS`` is 4). For a pair ``(a, b)`` with decided levels
 ``la``, ``lb`` and alternates ``aa``, ``ab``, three hypotheses are costed::
 
     decided    (la, lb)        cost_D = BD_a[la] + BD_b[lb]
@@ -387,13 +387,19 @@ Sizes
 ==========  ==============  ===============  ==================================================================
 level       planned cells   locked ceiling   basis
 ==========  ==============  ===============  ==================================================================
-dfe_tile    27,000          54,000           customer estimate; own estimate 40,000 to 48,000 at six
-                                             re-estimators, settled by the first synthesis
-dfe_top     16,000          32,000           about 9,000 flops, mostly feeders, plus ring nodes and controllers
+dfe_tile    72,000          54,000           first synthesis at four re-estimators; the customer's estimate
+                                             was 27,000 and the plan's own 40,000 to 48,000
+dfe_top     26,000          32,000           9,400 flops, mostly feeders, their output inverters, ring nodes
+                                             and controllers, before port and hold buffers
 ==========  ==============  ===============  ==================================================================
 
-The size check allows 1.5 times the locked figure. ``REESTIMATORS`` is set within 4 to 10 after the first
-synthesis to bring the tile nearest 27,000 cells.
+The size check allows 1.5 times the locked figure, 81,000 cells in the tile. The first synthesis gave about
+75,000 tile cells at six re-estimators and about 1,400 cells for each re-estimator, so ``REESTIMATORS`` is 4,
+the value within 4 to 10 nearest 27,000 cells. Every ASAP7 scan flop has only an inverted output, so each
+register whose value is used in true polarity costs an inverter: about 11,400 registers and 13,400 inverters
+in the tile. The per-symbol arithmetic (twelve slicer compares, four saturated distances, two minima, two
+weight multiplies with rounding shifts, and the decide muxes) comes to about 1,000 logic cells a symbol, twice
+the plan's count.
 
 Floorplan
 ~~~~~~~~~
