@@ -19,7 +19,7 @@ proc verdict {ok text} {
 set in [open $::env(TILE_SETTINGS)]
 set settings [read $in]
 close $in
-foreach name {DIE_AREA CORE_AREA TILE_UTILIZATION TILE_COLUMNS TILE_SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+foreach name {TILE_WIDTH TILE_MARGIN_X TILE_MARGIN_Y TILE_UTILIZATION TILE_COLUMNS TILE_SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
               TILE_PIN_LAYER TILE_SUPPLY_LAYER TILE_SEAM_REGISTERS TILE_SOUTH_REGISTERS TILE_REESTIMATOR_REGISTERS} {
   if {![dict exists $settings $name]} {
     error "the settings lack $name"
@@ -66,16 +66,14 @@ set column [expr {[$core dx] / double($columns)}]
 # outline
 set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
-set die_ok 1
-set core_ok 1
-foreach have $die_box want [dict get $settings DIE_AREA] {
-  set die_ok [expr {$die_ok && abs($have - $want) < 0.001}]
-}
-foreach have $core_box want [dict get $settings CORE_AREA] {
-  set core_ok [expr {$core_ok && abs($have - $want) < 0.003}]
-}
-verdict $die_ok [format "die %.3f x %.3f um as set" [lindex $die_box 2] [lindex $die_box 3]]
-verdict $core_ok "core [join $core_box { }] as set"
+set width [dict get $settings TILE_WIDTH]
+set margin_x [dict get $settings TILE_MARGIN_X]
+set margin_y [dict get $settings TILE_MARGIN_Y]
+verdict [expr {[lindex $die_box 0] == 0 && [lindex $die_box 1] == 0 && abs([lindex $die_box 2] - $width) < 0.001}] \
+  [format "die %.3f x %.3f um, %.0f um wide as set" [lindex $die_box 2] [lindex $die_box 3] $width]
+verdict [expr {abs([lindex $core_box 0] - $margin_x) < 0.001 && abs([lindex $core_box 1] - $margin_y) < 0.001 &&
+               [lindex $core_box 2] <= $width - $margin_x + 0.054 && abs([lindex $core_box 3] + $margin_y - [lindex $die_box 3]) < 0.001}] \
+  "core [join $core_box { }], margins $margin_x and $margin_y um as set"
 verdict [expr {abs($column / $dbu - 1.9) <= 0.05}] [format "%d columns of %.4f um (about 1.9 um)" $columns [expr {$column / $dbu}]]
 set placed_utilization [expr {[cell_area [$block getInsts]] / ([$core dx] * double([$core dy]))}]
 puts [format "note: placed utilization %.1f%%" [expr {100 * $placed_utilization}]]
@@ -177,7 +175,7 @@ verdict [expr {[dict get $settings MAX_ROUTING_LAYER] eq $top_layer && $supply_l
   "routing layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], supply pins on $supply_layer ($top_layer the highest)"
 verdict [expr {$high_wires == 0}] "no supply wire above $top_layer ($high_wires found)"
 
-# scan chains: from each scan input through buffers to the flops, and on to the scan output
+# scan chains: from each scan input through buffers and inverters to the flops, and on to the scan output
 proc source_of {iterm} {
   driver_of [$iterm getNet]
 }
@@ -201,15 +199,16 @@ proc driver_of {net} {
     if {[is_flop $inst]} {
       return [list flop $inst]
     }
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return [list cell [plain_name $inst]]
-    }
-    set net "NULL"
+    set inputs {}
     foreach input [$inst getITerms] {
       if {[$input isInputSignal]} {
-        set net [$input getNet]
+        lappend inputs $input
       }
     }
+    if {[llength $inputs] != 1} {
+      return [list cell [plain_name $inst]]
+    }
+    set net [[lindex $inputs 0] getNet]
   }
   return {none {}}
 }

@@ -13,30 +13,16 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # outline
-# The width gives 48 symbol columns over the core. The height holds the first synthesis, with every flop as
-# its scan twin and the taps, at the starting utilization.
-TILE_WIDTH = 92
-TILE_SYNTH_AREA = 10987.430
-TILE_SYNTH_FLOPS = 11425
-TILE_UTILIZATION = 0.58
-TILE_MARGIN_X = 0.54
-TILE_MARGIN_Y = 1.08
-TILE_CORE_SITES = 1684
-TILE_ROWS := $(shell awk 'BEGIN { \
-  width = $(TILE_CORE_SITES) * 0.054; \
-  area = $(TILE_SYNTH_AREA) + $(TILE_SYNTH_FLOPS) * (0.3645 - 0.2916); \
-  taps = (2 + width / 50) * 0.108 * 0.27; \
-  printf "%d", area / ($(TILE_UTILIZATION) * width * 0.27 - taps) + 0.5 }')
-TILE_CORE_RIGHT := $(shell awk 'BEGIN { printf "%.3f", $(TILE_MARGIN_X) + $(TILE_CORE_SITES) * 0.054 }')
-TILE_CORE_TOP := $(shell awk 'BEGIN { printf "%.3f", $(TILE_MARGIN_Y) + $(TILE_ROWS) * 0.27 }')
-TILE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", $(TILE_CORE_TOP) + $(TILE_MARGIN_Y) }')
-export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
-export CORE_AREA = $(TILE_MARGIN_X) $(TILE_MARGIN_Y) $(TILE_CORE_RIGHT) $(TILE_CORE_TOP)
+# The width holds 48 symbol columns over the core. The height is set at the floorplan, from the netlist.
+export TILE_WIDTH = 92
+export TILE_CORE_SITES = 1684
+export TILE_MARGIN_X = 0.54
+export TILE_MARGIN_Y = 1.08
+export TILE_UTILIZATION = 0.58
 export TILE_COLUMNS = 48
-export TILE_UTILIZATION
 
 # floorplan: pins by edge, scan flops, grid
-export PRE_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/dont_use.tcl
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
