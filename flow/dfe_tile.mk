@@ -47,10 +47,10 @@ tile-place: tile-floorplan
 	cp $(TILE_RESULTS)/2_floorplan.def $(TILE_FLOORPLAN_DEF)
 	cp $(TILE_RESULTS)/2_floorplan.settings $(TILE_SETTINGS)
 
-tile-eqcheck:
+tile-eqcheck: tile-place
 	$(call tile_equivalence,$(TILE_BUILD)/eqcheck,$(TILE_RESULTS)/3_5_place_dp.v,$(TILE_SYNTH)/stages,$(TILE_RTL))
 
-tile-check:
+tile-check: tile-place
 	@TILE_SETTINGS=$(TILE_SETTINGS) TILE_FLOORPLAN_DEF=$(TILE_FLOORPLAN_DEF) TILE_PLACED_DEF=$(TILE_PLACED_DEF) \
 		openroad -threads 4 -exit -no_splash scripts/check_tile_floorplan.tcl > $(TILE_BUILD)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL|note|tile floorplan check)' $(TILE_BUILD)/check_floorplan.log; \

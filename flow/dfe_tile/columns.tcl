@@ -127,10 +127,13 @@ for {set row 0} {$row < $row_count} {incr row} {
 }
 
 # nearest free place in a window of rows and sites, searched outward from the register's own row
-proc place_near {inst first_row last_row low high} {
+proc place_near {inst first_row last_row low high {home ""}} {
   upvar 1 busy busy band_row band_row site_width site_width row_left row_left row_bottom row_bottom row_height row_height rows rows row_count row_count
   set width [expr {[[$inst getMaster] getWidth] / $site_width}]
-  set home [expr {max($first_row, min($last_row, [centre_row $inst]))}]
+  if {$home eq ""} {
+    set home [centre_row $inst]
+  }
+  set home [expr {max($first_row, min($last_row, $home))}]
   set target [centre_site $inst]
   for {set step 0} {$step <= $last_row - $first_row} {incr step} {
     foreach row [list [expr {$home - $step}] [expr {$home + $step}]] {
@@ -147,10 +150,13 @@ proc place_near {inst first_row last_row low high} {
   error "no room for [$inst getName]"
 }
 
-# seam state beside column 0
+# seam state beside column 0, in one block at the middle row of its registers, so the loop stays short
 set seam_high [expr {int(2 * $column_sites)}]
+if {[llength $seam]} {
+  set seam_home [lindex [lsort -integer [lmap inst $seam {centre_row $inst}]] [expr {[llength $seam] / 2}]]
+}
 foreach inst $seam {
-  place_near $inst 0 [expr {$row_count - 1}] 0 $seam_high
+  place_near $inst 0 [expr {$row_count - 1}] 0 $seam_high $seam_home
 }
 
 # configuration copies and sampler in the south band, re-estimators in the band below the outputs
