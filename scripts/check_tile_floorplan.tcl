@@ -259,6 +259,46 @@ verdict [expr {$reached == [llength $flops] && ![info exists next(broken)]}] \
   "$chains chains hold all [llength $flops] scan flops ($reached reached)"
 verdict [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chains balanced: $lengths"
 
+# stage of each register: the fewest registers between it and the sample inputs, as the placement counts it
+set stage [dict create]
+set seen [dict create]
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[string match in_data* [$bterm getName]]} {
+    lappend frontier [$bterm getNet]
+  }
+}
+set depth 0
+while {[llength $frontier]} {
+  incr depth
+  set ahead {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen $inst]} {
+        continue
+      }
+      if {[is_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set seen $inst 1
+          dict set stage $inst $depth
+          lappend ahead [[$inst findITerm QN] getNet]
+        }
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        dict set seen $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier [lsearch -all -inline -not -exact $ahead NULL]
+}
+
 # registers by column and band
 proc matches {name patterns} {
   foreach pattern $patterns {
@@ -294,11 +334,26 @@ foreach inst $flops {
     if {int(floor(($x - $core_left) / $column)) == $n} {
       incr in_column
     }
+    if {[dict exists $stage $inst]} {
+      lappend stacked($n) [list $y [dict get $stage $inst]]
+    }
   }
 }
 set occupancy [expr {$datapath ? 100.0 * $in_column / $datapath : 0}]
 verdict [expr {$datapath > 0 && $occupancy >= 95.0}] \
   [format "column occupancy %.1f%%: %d of %d datapath registers in their column (limit 95%%)" $occupancy $in_column $datapath]
+set inverted 0
+foreach n [array names stacked] {
+  set highest 0
+  foreach entry [lsort -real -index 0 $stacked($n)] {
+    if {[lindex $entry 1] < $highest} {
+      incr inverted
+    }
+    set highest [expr {max($highest, [lindex $entry 1])}]
+  }
+}
+verdict [expr {[array size stacked] == $columns && $inverted == 0}] \
+  "stages stacked from south to north in every column ($inverted registers below a later stage)"
 verdict [expr {$seam_count > 0 && $seam_far == 0}] "seam: $seam_count registers within two columns of the west edge ($seam_far beyond)"
 verdict [expr {$south_top > 0 && $south_top <= 0.1 * $core_height}] \
   [format "configuration and sampler band within %.1f um of the south edge of the core" [expr {$south_top / $dbu}]]

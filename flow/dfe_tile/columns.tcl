@@ -10,9 +10,6 @@ set row_count [llength $rows]
 set row_sites [[lindex $rows 0] getSiteCount]
 set column_sites [expr {double($row_sites) / $::env(TILE_COLUMNS)}]
 
-# first placement, which gives each register its order in the data flow
-global_placement -density $::env(PLACE_DENSITY)
-
 # register groups, by name
 proc plain_name {inst} {
   string map {\\ {}} [$inst getName]
@@ -42,6 +39,56 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {g_symbol\[(\d+)\]} $name -> n]} {
     lappend column($n) $inst
   }
+}
+
+# stage of each register: the fewest registers between it and the sample inputs, along the data
+# Configuration and control are left out, since their copies reach every stage in one or two cycles. Logic
+# is entered once, at its earliest stage.
+set stage [dict create]
+set seen [dict create]
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[string match in_data* [$bterm getName]]} {
+    lappend frontier [$bterm getNet]
+  }
+}
+set depth 0
+while {[llength $frontier]} {
+  incr depth
+  set next {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set seen $inst 1
+          dict set stage $inst $depth
+          lappend next [[$inst findITerm QN] getNet]
+        }
+      } elseif {![string match ICG* $master]} {
+        dict set seen $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier [lsearch -all -inline -not -exact $next NULL]
+}
+proc stage_of {inst} {
+  upvar 1 stage stage
+  expr {[dict exists $stage $inst] ? [dict get $stage $inst] : 0}
 }
 
 # free sites of each row, as sorted busy intervals
@@ -150,6 +197,42 @@ proc place_near {inst first_row last_row low high {home ""}} {
   error "no room for [$inst getName]"
 }
 
+# input registers on the lowest rows of their column, under their pins, before the first placement
+set low_rows {}
+for {set row 0} {$row < $row_count} {incr row} {
+  if {![lindex $band_row $row]} {
+    lappend low_rows $row
+  }
+}
+set input_registers 0
+for {set n 0} {$n < $::env(TILE_COLUMNS)} {incr n} {
+  if {![info exists column($n)]} {
+    continue
+  }
+  set low [expr {int(ceil($n * $column_sites))}]
+  set high [expr {int(floor(($n + 1) * $column_sites))}]
+  set later {}
+  set index 0
+  foreach entry [lsort -dictionary -index 0 [lmap inst $column($n) {list [$inst getName] $inst}]] {
+    set inst [lindex $entry 1]
+    if {[stage_of $inst] != 1} {
+      lappend later $inst
+      continue
+    }
+    set width [expr {[[$inst getMaster] getWidth] / $site_width}]
+    while {[set x [free_run [lindex $low_rows $index] $low $high $width [expr {($low + $high - $width) / 2}]]] < 0} {
+      incr index
+    }
+    put $inst [lindex $low_rows $index] $x
+    incr index
+    incr input_registers
+  }
+  set column($n) $later
+}
+
+# first placement, which gives the other registers their order within a stage
+global_placement -density $::env(PLACE_DENSITY)
+
 # seam state beside column 0, in one block at the middle row of its registers, so the loop stays short
 set seam_high [expr {int(2 * $column_sites)}]
 if {[llength $seam]} {
@@ -167,7 +250,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
   place_near $inst $reestimator_first [expr {$reestimator_first + $reestimator_rows - 1}] 0 $row_sites
 }
 
-# datapath registers in their column, one a row, in the order of the first placement from south to north
+# datapath registers in their column, one a row, from south to north by stage and within a stage by the first placement
 set column_registers 0
 for {set n 0} {$n < $::env(TILE_COLUMNS)} {incr n} {
   if {![info exists column($n)]} {
@@ -175,11 +258,15 @@ for {set n 0} {$n < $::env(TILE_COLUMNS)} {incr n} {
   }
   set low [expr {int(ceil($n * $column_sites))}]
   set high [expr {int(floor(($n + 1) * $column_sites))}]
-  set insts [lsort -command {apply {{a b} {
-    set ya [expr {[[$a getBBox] yMin]}]
-    set yb [expr {[[$b getBBox] yMin]}]
-    expr {$ya == $yb ? [string compare [$a getName] [$b getName]] : $ya - $yb}
-  }}} $column($n)]
+  # a register that the data does not reach takes the stage of the one below it
+  set keyed {}
+  set below 1
+  foreach entry [lsort -integer -index 0 [lmap inst $column($n) {list [[$inst getBBox] yMin] $inst}]] {
+    lassign $entry y inst
+    set below [expr {[stage_of $inst] ? [stage_of $inst] : $below}]
+    lappend keyed [list $below $y [$inst getName] $inst]
+  }
+  set insts [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
   set widest 0
   foreach inst $insts {
     set widest [expr {max($widest, [[$inst getMaster] getWidth] / $site_width)}]
@@ -219,6 +306,6 @@ for {set n 0} {$n < $::env(TILE_COLUMNS)} {incr n} {
     incr column_registers
   }
 }
-utl::report "registers placed: $column_registers in columns, [llength $seam] seam, [llength $south] south band in rows $south_first to [expr {$south_first + $south_rows - 1}], [llength $reestimators] re-estimator band in rows $reestimator_first to [expr {$reestimator_first + $reestimator_rows - 1}]"
+utl::report "registers placed: $input_registers inputs and $column_registers more in columns, [llength $seam] seam, [llength $south] south band in rows $south_first to [expr {$south_first + $south_rows - 1}], [llength $reestimators] re-estimator band in rows $reestimator_first to [expr {$reestimator_first + $reestimator_rows - 1}]"
 
 source $::env(TILE_FLOW_DIR)/scan_chains.tcl
