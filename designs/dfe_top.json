@@ -70,6 +70,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=config",
+      "+test=refusal",
       "+test=seam",
       "+test=overflow",
       "+test=saturation",

@@ -134,6 +134,7 @@ class Run:
         self.shadow_config = [dict(RESET_CONFIG) for _ in range(LANES)]
         self.config_changes = [[(0, dict(RESET_CONFIG))] for _ in range(LANES)]
         self.node_free = [0] * LANES
+        self.refusals = [0] * LANES
         self.figures = 0
         self.window_start = 0
         self.window_length = 0
@@ -186,6 +187,7 @@ class Run:
         for lane in range(LANES):
             self.shadow[lane] = config_registers(RESET_CONFIG)
             self.shadow_config[lane] = dict(RESET_CONFIG)
+            self.refusals[lane] = 0
         return last + 1
 
     def power_on(self):
@@ -272,6 +274,11 @@ class Run:
         self.frames[r] = make_frame(op, node, addr, data)
         if op == OP_WRITE and node < LANES and addr in self.shadow[node] and not refused:
             self.shadow[node][addr] = data
+        if op == OP_WRITE and node < LANES:
+            if refused:
+                self.refusals[node] = min(self.refusals[node] + 1, 255)
+            elif addr == ADDRESS["STATUS"]:
+                self.refusals[node] = 0
 
     def next_free(self, r):
         while r in self.frames:
@@ -301,8 +308,10 @@ class Run:
     def command_edge(self, cycle, node):
         return cycle + 1 + node
 
-    def issue(self, r, node, name, hist_addr=0, data=None):
+    def issue(self, r, node, name, hist_addr=0, data=None, writes=()):
         r = max(r, self.node_free[node])
+        for register, value in writes:
+            r = self.write(r, node, register, value) + 1
         if data is not None:
             r = self.write(r, node, "DATA", data) + 1
         cycle = self.command(r, node, name, hist_addr)
@@ -526,7 +535,10 @@ def generate(name, outdir, model_root, half_ps):
     case.build(run)
     stimulus = run.stimulus()
     model = load_model(model_root)
-    expected = model.simulate(stimulus)
+    expected, top = model.run_top(stimulus)
+    counted = [node.refused for node in top.nodes]
+    if counted != run.refusals:
+        raise ValueError(f"the scenario plans {run.refusals} refused writes per node, the model counts {counted}")
     base = os.path.join(outdir, name)
     write_core_inputs(base + ".core_in.hex", run, stimulus)
     lane_compares = write_core_expected(base + ".core_exp.hex", expected["core"], run.n_core)

@@ -1,6 +1,6 @@
 CORE_CYCLES = 1250
 SEED = 505
-SIGMA = 4.0
+SIGMA = 6.0
 
 
 def build(run):

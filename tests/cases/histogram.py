@@ -1,11 +1,19 @@
-CORE_CYCLES = 1600
+CORE_CYCLES = 2300
 SEED = 909
 
-CENTRE_BIN = 0xA0
+# per lane: error of every symbol against target 2, and the error-bin shift applied in mid-traffic
+ERROR = (-9, -6, -3, 3, 6, 9, 11, -11)
+NEW_ERRSHIFT = (0, 2, 3, 0, 2, 3, 0, 2)
+QUIET_BIN = 0x80 | 50
+TRAFFIC = 820
 
 
-def centre_word(run, config):
-    ys = [config["target"][2]] * 48
+def bin_address(error, errshift):
+    return 0x80 | min(max((error >> errshift) + 32, 0), 63)
+
+
+def level2_word(run, config, error):
+    ys = [config["target"][2] + error] * 48
     samples, _ = run.word_from_ys(ys, config, 2, exact=range(48))
     return samples
 
@@ -13,30 +21,37 @@ def centre_word(run, config):
 def build(run):
     release = run.power_on()
     r = run.ring_ready
+    before = [bin_address(ERROR[k], 1) for k in range(8)]
+    after = [bin_address(ERROR[k], NEW_ERRSHIFT[k]) for k in range(8)]
 
-    # clear the bins that the reads watch, before any traffic, and raise theta on lane 3 for flags
-    for node in (0, 1, 2):
-        run.issue(r + node, node, "hist_clear", CENTRE_BIN)
-    cycle, ready = run.apply(r + 3, 3, run.config(theta=12))
-    start = max(ready, run.core_cycle_after_ring(r + 14))
+    # clear the bins that the reads watch, before any traffic
+    for address in (before, after, [QUIET_BIN] * 8):
+        for lane in range(8):
+            cycle = run.issue(r + lane, lane, "hist_clear", address[lane])
+    start = run.core_cycle_after_ring(cycle + 10)
 
-    # lane 0 samples the one bin every four cycles, lane 1 every twelve, lane 2 every four
-    config = run.config_at(0, start)
-    word = centre_word(run, config)
-    for cycle in range(start, start + 640):
-        run.put(0, cycle, word)
-        run.put(2, cycle, word)
-        if (cycle - start) % 3 == 0:
-            run.put(1, cycle, word)
-    run.traffic([3], start, start + 640, 5.0)
+    # every lane samples one bin every four cycles, lane 1 only every twelve
+    for lane in range(8):
+        config = run.config_at(lane, start)
+        word = level2_word(run, config, ERROR[lane])
+        for cycle in range(start, start + TRAFFIC):
+            if lane != 1 or (cycle - start) % 3 == 0:
+                run.put(lane, cycle, word)
 
-    r = run.ring_cycle_after_core(start + 30)
+    # in mid-traffic: a read that meets an update, the new error-bin shift, a preload and a clear of another bin
+    r = run.ring_cycle_after_core(start + 20)
+    for lane in range(8):
+        cycle = run.issue(r + lane, lane, "hist_read", before[lane])
+        run.result(cycle, lane)
+        run.issue(r + lane, lane, "apply", writes=[("ERRSHIFT", NEW_ERRSHIFT[lane])])
+        run.issue(r + lane, lane, "hist_preload", after[lane], 1000 + lane)
+        run.issue(r + lane, lane, "hist_clear", QUIET_BIN)
 
     # back-to-back frames around a histogram read on node 2 and a flag read on node 3
-    q = run.ring_cycle_after_core(start + 100)
+    q = run.next_free(run.node_free[3])
     frames = [
         (0, 2, 0x013, 0),
-        (1, 2, 0x010, 2 | CENTRE_BIN << 8),
+        (1, 2, 0x010, 2 | after[2] << 8),
         (0, 2, 0x013, 0),
         (1, 3, 0x010, 5),
     ]
@@ -44,32 +59,19 @@ def build(run):
         frames += [(0, 2, 0x013, 0), (0, 3, 0x013, 0)]
     frames += [(0, 2, 0x012, 0), (0, 3, 0x012, 0)]
     run.send(q, frames)
-    run.node_free[2] = run.node_free[3] = q + 16
-
-    # node 0 and node 1: reads, preloads and clears that meet updates of the bin
-    for node in (0, 1):
-        cycle = run.issue(r + node, node, "hist_read", CENTRE_BIN)
-        run.result(cycle, node)
-        run.issue(r + node, node, "hist_preload", CENTRE_BIN, 1000)
-        cycle = run.issue(r + node, node, "hist_read", CENTRE_BIN)
-        run.result(cycle, node)
-        run.issue(r + node, node, "hist_clear", CENTRE_BIN)
-        cycle = run.issue(r + node, node, "hist_read", CENTRE_BIN)
-        run.result(cycle, node)
+    run.node_free[2] = run.node_free[3] = q + 20
 
     # a second command while the first is busy is refused and counted
-    cycle = run.issue(r + 2, 0, "hist_read", CENTRE_BIN)
-    run.write(cycle + 1, 0, "CMD", 0x00A003)
+    cycle = run.issue(r, 0, "hist_read", after[0])
+    while any(cycle + step in run.frames for step in range(1, 3)):
+        cycle = run.issue(cycle + 1, 0, "hist_read", after[0])
+    run.write(cycle + 1, 0, "CMD", 3 | after[0] << 8, refused=True)
     run.poll(cycle + 2, 0, 1, result=False)
     run.result(cycle, 0)
 
-    # after the traffic the bins hold still, and a preload is read back exactly
-    r = run.ring_cycle_after_core(start + 660)
-    for node in (0, 1, 2):
-        cycle = run.issue(r, node, "hist_read", CENTRE_BIN)
-        run.result(cycle, node)
-    run.issue(r, 1, "hist_preload", CENTRE_BIN, 0x12345678)
-    cycle = run.issue(r, 1, "hist_read", CENTRE_BIN)
-    run.result(cycle, 1)
-    cycle = run.issue(r, 3, "flag_read")
-    run.result(cycle, 3)
+    # after the traffic every watched bin holds still
+    r = run.ring_cycle_after_core(start + TRAFFIC + 20)
+    for address in (before, after, [QUIET_BIN] * 8):
+        for lane in range(8):
+            cycle = run.issue(r + lane, lane, "hist_read", address[lane])
+            run.result(cycle, lane)

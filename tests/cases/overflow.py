@@ -1,4 +1,4 @@
-CORE_CYCLES = 900
+CORE_CYCLES = 1000
 SEED = 707
 
 # the design review's case S3
@@ -46,9 +46,11 @@ def build(run):
     lane1 = run.config(**S3)
     r = run.apply(r, 1, lane1)[0] + 1
     r = run.apply(r, 2, run.config(theta=31))[0] + 1
-    r = run.apply(r, 3, run.config(theta=0))[0] + 1
+    r = run.apply(r, 3, run.config(theta=10, tap=-7))[0] + 1
     r = run.apply(r, 4, run.config(theta=12, shift=(2, 6, 1, 7)))[0] + 1
-    cmd, ready = run.apply(r, 5, run.config(theta=3, tap=9))
+    r = run.apply(r, 5, run.config(theta=3, tap=9))[0] + 1
+    r = run.apply(r, 6, run.config(theta=16, shift=(5, 0, 3, 2)))[0] + 1
+    cmd, ready = run.apply(r, 7, run.config(theta=8, target=(-44, -12, 20, 52)))
     start = ready + 2
 
     # lane 0: every pair a candidate, exact counts around the re-estimator count, runs over the seam
@@ -86,7 +88,7 @@ def build(run):
     for lane in range(2, 8):
         cycle = start
         previous = 1
-        for _ in range(70):
+        for _ in range(90):
             cycle += run.rng.choice((0, 0, 0, 1, 2))
             config = run.config_at(lane, cycle)
             low = [n for n in range(48) if run.rng.random() < 0.3] if config["theta"] else []
