@@ -34,7 +34,7 @@ export TILE_SUPPLY_LAYER = M6
 
 # placement: registers by column and band, then the chains, then the rest
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/columns.tcl
-export TILE_SEAM_REGISTERS ?= u_seam.* u_resolve.g_symbol?47?.g_last.level_q* u_resolve.g_symbol?47?.g_last.table_* u_resolve.g_symbol?47?.g_last.delta_q*
+export TILE_SEAM_REGISTERS ?= u_seam.*
 export TILE_SOUTH_REGISTERS ?= u_config.* u_sampler.*
 export TILE_REESTIMATOR_REGISTERS ?= u_reestimation.g_reestimator*
 export TILE_SOUTH_BAND_ROW = 8
