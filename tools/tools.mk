@@ -12,7 +12,7 @@ tile_synthesis = $(SYNTHESIS) --run-record $(1)/run.json $(TILE_SYNTHESIS_SCRIPT
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real folder with
 # its inputs one folder below.
 TILE_EQUIVALENCE_JOB := tools/eqcheck_tile.yaml
-TILE_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+TILE_LIBERTY = $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
 	SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz))
 define tile_equivalence
