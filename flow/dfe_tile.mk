@@ -48,7 +48,7 @@ tile-place: tile-floorplan
 	cp $(TILE_RESULTS)/2_floorplan.settings $(TILE_SETTINGS)
 
 tile-eqcheck: tile-place
-	$(call tile_equivalence,$(TILE_BUILD)/eqcheck,$(TILE_RESULTS)/3_5_place_dp.v,$(TILE_SYNTH)/stages,$(TILE_RTL))
+	$(call tile_equivalence,$(TILE_BUILD)/equivalence,$(TILE_RESULTS)/3_5_place_dp.v,$(TILE_SYNTH)/stages,$(TILE_RTL))
 
 tile-check: tile-place
 	@TILE_SETTINGS=$(TILE_SETTINGS) TILE_FLOORPLAN_DEF=$(TILE_FLOORPLAN_DEF) TILE_PLACED_DEF=$(TILE_PLACED_DEF) \
