@@ -55,3 +55,18 @@ tile-check: tile-place
 		openroad -threads 4 -exit -no_splash scripts/check_tile_floorplan.tcl > $(TILE_BUILD)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL|note|tile floorplan check)' $(TILE_BUILD)/check_floorplan.log; \
 		[ $$status -eq 0 ] && grep -q '^tile floorplan check: all passed' $(TILE_BUILD)/check_floorplan.log
+
+# views of the placed tile for the top's synthesis and early checks, until the routed tile writes its own
+# The constraints lose their driving cells here, because the timing model would count them into every arc.
+TILE_VIEW_DIR := $(TILE_BUILD)/views
+.PHONY: tile-views
+tile-views: $(TILE_VIEW_DIR)/dfe_tile_slow.lib
+
+$(TILE_VIEW_DIR)/dfe_tile_slow.lib: $(TILE_PLACED_DEF) flow/dfe_tile/views.tcl $(TILE_SDC)
+	mkdir -p $(TILE_VIEW_DIR)
+	grep -v set_driving_cell $(TILE_SDC) > $(TILE_VIEW_DIR)/dfe_tile_views.sdc
+	for view in slow:SS typical:TT fast:FF; do \
+		VIEW_ROLE=$${view%%:*} VIEW_CORNER=$${view##*:} VIEW_DIR=$(TILE_VIEW_DIR) VIEW_DEF=$(TILE_PLACED_DEF) \
+		VIEW_SDC=$(TILE_VIEW_DIR)/dfe_tile_views.sdc openroad -threads 4 -exit -no_splash flow/dfe_tile/views.tcl \
+			> $(TILE_VIEW_DIR)/$${view%%:*}.log 2>&1 || { tail -20 $(TILE_VIEW_DIR)/$${view%%:*}.log; exit 1; }; \
+	done

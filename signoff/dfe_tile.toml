@@ -20,3 +20,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched by location after the first global placement; the RTL ties scan_out low"
+
+# Every tile port meets a top register within about 20 um, so each side of a port path is one register and a
+# short wire: 22% of the period on each side, as the tile's constraints set.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.1987]
+output_ns = [0.0, 0.1987]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,45 @@
+# indus-dfe build and checks; run from the repository root
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+
+.PHONY: all ci model-test vectors bench-top bench-tile early-tile early-top signoff-function clean-vectors
+
+all: ci
+
+-include tools/tools.mk
+-include tools/top.mk
+-include flow/dfe_tile.mk
+-include flow/dfe_top.mk
+
+# reference model
+model-test:
+	python3 -m unittest discover -s model -v
+
+# bench vectors from the reference model
+vectors:
+	python3 tests/generate_vectors.py $(BUILD)/vectors
+
+clean-vectors:
+	rm -rf $(BUILD)/vectors
+
+# sign-off function group on both levels
+bench-top: vectors
+	signoff run signoff/dfe_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top
+
+bench-tile: vectors
+	signoff run signoff/dfe_tile.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-tile
+
+ci:
+	bash scripts/run_checks.sh
+
+-include scripts/checks/checks.mk
+-include tools/checks.mk
+
+# constraints and taps before routing, every level
+early-tile: tile-place
+	signoff run signoff/dfe_tile.toml -j $(THREADS) --early $(TILE_PLACED_DEF) --out $(BUILD)/signoff/ci-tile-early
+
+early-top: top-synth
+	signoff run signoff/dfe_top.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-top-early
