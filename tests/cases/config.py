@@ -56,7 +56,7 @@ def build(run):
     # later changes in mid-traffic on lanes 1, 6 and 7 in neighbouring ring cycles
     r = r + 8
     lane6 = run.config(theta=12, errshift=0, target=(-50, -17, 15, 47))
-    lane7 = run.config(thresh=(-33, -1, 31), shift=(7, 1, 6, 2))
+    lane7 = run.config(thresh=(-33, -1, 31), target=(-45, -19, 13, 51), shift=(7, 1, 6, 2), theta=9)
     r = run.set_shadow(r, 6, lane6)
     r = run.set_shadow(r, 7, lane7)
     r = run.set_shadow(r, 1, run.config(**dict(lane1, tap=-9)))

@@ -1,11 +1,13 @@
-CORE_CYCLES = 2300
+CORE_CYCLES = 2950
 SEED = 909
 
-# per lane: error of every symbol against target 2, and the error-bin shift applied in mid-traffic
-ERROR = (-9, -6, -3, 3, 6, 9, 11, -11)
-NEW_ERRSHIFT = (0, 2, 3, 0, 2, 3, 0, 2)
+# per lane: error of every symbol against target 2, and two error-bin shifts applied in mid-traffic, the second
+# the complement of the first in the low two bits. Shifts of 4 and more put every error below 16 into one bin,
+# so only 0 to 3 tell the bits apart.
+ERROR = (-9, -6, -12, 3, 6, 9, 11, -11)
+NEW_ERRSHIFT = (0, 3, 0, 3, 0, 3, 0, 3)
 QUIET_BIN = 0x80 | 50
-TRAFFIC = 820
+TRAFFIC = 1200
 
 
 def bin_address(error, errshift):
@@ -23,9 +25,10 @@ def build(run):
     r = run.ring_ready
     before = [bin_address(ERROR[k], 1) for k in range(8)]
     after = [bin_address(ERROR[k], NEW_ERRSHIFT[k]) for k in range(8)]
+    last = [bin_address(ERROR[k], 3 - NEW_ERRSHIFT[k]) for k in range(8)]
 
     # clear the bins that the reads watch, before any traffic
-    for address in (before, after, [QUIET_BIN] * 8):
+    for address in (before, after, last, [QUIET_BIN] * 8):
         for lane in range(8):
             cycle = run.issue(r + lane, lane, "hist_clear", address[lane])
     start = run.core_cycle_after_ring(cycle + 10)
@@ -46,6 +49,7 @@ def build(run):
         run.issue(r + lane, lane, "apply", writes=[("ERRSHIFT", NEW_ERRSHIFT[lane])])
         run.issue(r + lane, lane, "hist_preload", after[lane], 1000 + lane)
         run.issue(r + lane, lane, "hist_clear", QUIET_BIN)
+        run.issue(r + lane, lane, "apply", writes=[("ERRSHIFT", 3 - NEW_ERRSHIFT[lane])])
 
     # back-to-back frames around a histogram read on node 2 and a flag read on node 3
     q = run.next_free(run.node_free[3])
@@ -71,7 +75,7 @@ def build(run):
 
     # after the traffic every watched bin holds still
     r = run.ring_cycle_after_core(start + TRAFFIC + 20)
-    for address in (before, after, [QUIET_BIN] * 8):
+    for address in (before, after, last, [QUIET_BIN] * 8):
         for lane in range(8):
             cycle = run.issue(r + lane, lane, "hist_read", address[lane])
             run.result(cycle, lane)
