@@ -23,7 +23,7 @@ TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tile-synth tile-floorplan tile-place tile-eqcheck tile-check
+.PHONY: tile-synth tile-floorplan tile-place tile-equivalence tile-check
 
 tile-synth: $(TILE_NETLIST)
 
@@ -47,7 +47,7 @@ tile-place: tile-floorplan
 	cp $(TILE_RESULTS)/2_floorplan.def $(TILE_FLOORPLAN_DEF)
 	cp $(TILE_RESULTS)/2_floorplan.settings $(TILE_SETTINGS)
 
-tile-eqcheck: tile-place
+tile-equivalence: tile-place
 	$(call tile_equivalence,$(TILE_BUILD)/equivalence,$(TILE_RESULTS)/3_5_place_dp.v,$(TILE_SYNTH)/stages,$(TILE_RTL))
 
 tile-check: tile-place

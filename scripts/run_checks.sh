@@ -40,7 +40,7 @@ step vectors make -s vectors
 step function-top make -s bench-top
 step function-tile make -s bench-tile
 step tile-place make -s tile-place
-step tile-equivalence make -s tile-eqcheck
+step tile-equivalence make -s tile-equivalence
 step tile-floorplan make -s tile-check
 step early-tile make -s early-tile
 step early-top make -s early-top
