@@ -26,3 +26,8 @@ define tile_equivalence
 		|| { tail -20 log.txt; exit 1; }
 	tail -2 $(1)/log.txt
 endef
+
+# tile clock tree bounds, in the router's own options
+# The builder spends skew on timing unless a limit bounds it. The values are the tile's settings, which the
+# flow's make reads.
+TILE_TREE_OPTIONS := -max_skew $$(TILE_TREE_SKEW) -max_slew $$(TILE_TREE_SLEW)
