@@ -31,8 +31,10 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTHESIS_SCRIPT)
 	mkdir -p $(TILE_SYNTH)
 	$(call tile_synthesis,$(TILE_SYNTH),$(TILE_SDC),$(TILE_RTL))
 
-# a new netlist, constraint or flow setting starts the layout afresh
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC) $(wildcard flow/dfe_tile/*)
+# a new netlist, constraint or placement setting starts the layout afresh
+TILE_PLACE_SETTINGS := $(addprefix flow/dfe_tile/,config.mk outline.tcl pins.tcl scan_swap.tcl pdn.tcl floorplan_view.tcl \
+	columns.tcl scan_chains.tcl repair.tcl placed.tcl)
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC) $(TILE_PLACE_SETTINGS)
 	rm -rf $(TILE_WORK)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $@
@@ -56,17 +58,72 @@ tile-check: tile-place
 		status=$$?; grep -E '^(pass|FAIL|note|tile floorplan check)' $(TILE_BUILD)/check_floorplan.log; \
 		[ $$status -eq 0 ] && grep -q '^tile floorplan check: all passed' $(TILE_BUILD)/check_floorplan.log
 
+# clock tree, routing and the final layout, each stage from the saved one before it
+# A stage runs again when its own settings are newer than its database, and the flow then redoes every later
+# stage.
+TILE_LATE_FLOW = $(TILE_FLOW) TILE_STAGE=late TILE_TREE_OPTIONS='$(TILE_TREE_OPTIONS)'
+TILE_LOGS := $(TILE_WORK)/logs/asap7/dfe_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/dfe_tile/base
+TILE_CTS_SETTINGS := $(addprefix flow/dfe_tile/,post_place.mk clock_roots.tcl clock_repair.tcl stage_report.tcl) tools/tools.mk
+TILE_ROUTE_SETTINGS := flow/dfe_tile/global_routed.tcl
+TILE_FINAL_SETTINGS := flow/dfe_tile/final_figures.tcl
+TILE_FINAL := $(TILE_BUILD)/final
+TILE_FINAL_DEF := $(TILE_FINAL)/dfe_tile.def
+
+# result to rebuild, settings it follows
+tile_stale = if [ -n "$$(find $(2) -newer $(TILE_RESULTS)/$(1) 2>/dev/null)" ]; then rm -f $(TILE_RESULTS)/$(1); fi
+
+.PHONY: tile-cts tile-route tile-final tile-gds tile-views-final tile-signoff
+
+tile-cts: tile-place
+	$(call tile_stale,4_1_cts.odb,$(TILE_CTS_SETTINGS))
+	$(TILE_LATE_FLOW) cts
+
+tile-route: tile-cts
+	$(call tile_stale,5_1_grt.odb,$(TILE_ROUTE_SETTINGS))
+	$(TILE_LATE_FLOW) route
+
+tile-final: tile-route
+	$(call tile_stale,6_1_fill.odb,$(TILE_FINAL_SETTINGS))
+	$(TILE_LATE_FLOW) $(TILE_LOGS)/6_report.log
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL_DEF)
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/dfe_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_FINAL)/dfe_tile.spef
+
+tile-gds: tile-final
+	$(TILE_LATE_FLOW) gds
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/dfe_tile.gds
+
 # views of the placed tile for the top's synthesis and early checks, until the routed tile writes its own
 # The constraints lose their driving cells here, because the timing model would count them into every arc.
 TILE_VIEW_DIR := $(TILE_BUILD)/views
 .PHONY: tile-views
 tile-views: $(TILE_VIEW_DIR)/dfe_tile_slow.lib
 
-$(TILE_VIEW_DIR)/dfe_tile_slow.lib: $(TILE_PLACED_DEF) flow/dfe_tile/views.tcl $(TILE_SDC)
+# views: layout, parasitics or empty for the placed tile's estimates
+define tile_views
 	mkdir -p $(TILE_VIEW_DIR)
 	grep -v set_driving_cell $(TILE_SDC) > $(TILE_VIEW_DIR)/dfe_tile_views.sdc
 	for view in slow:SS typical:TT fast:FF; do \
-		VIEW_ROLE=$${view%%:*} VIEW_CORNER=$${view##*:} VIEW_DIR=$(TILE_VIEW_DIR) VIEW_DEF=$(TILE_PLACED_DEF) \
-		VIEW_SDC=$(TILE_VIEW_DIR)/dfe_tile_views.sdc openroad -threads 4 -exit -no_splash flow/dfe_tile/views.tcl \
+		VIEW_ROLE=$${view%%:*} VIEW_CORNER=$${view##*:} VIEW_DIR=$(TILE_VIEW_DIR) VIEW_DEF=$(1) $(if $(2),VIEW_SPEF=$(2)) \
+		VIEW_SDC=$(TILE_VIEW_DIR)/dfe_tile_views.sdc openroad -threads 8 -exit -no_splash flow/dfe_tile/views.tcl \
 			> $(TILE_VIEW_DIR)/$${view%%:*}.log 2>&1 || { tail -20 $(TILE_VIEW_DIR)/$${view%%:*}.log; exit 1; }; \
 	done
+endef
+
+$(TILE_VIEW_DIR)/dfe_tile_slow.lib: $(TILE_PLACED_DEF) flow/dfe_tile/views.tcl $(TILE_SDC)
+	$(call tile_views,$(TILE_PLACED_DEF))
+
+# views of the routed tile, which replace those of the placed one
+tile-views-final: tile-final
+	$(call tile_views,$(TILE_FINAL_DEF),$(TILE_FINAL)/dfe_tile.spef)
+
+# sign-off of the routed tile: the timing group between layouts, then the whole run
+TILE_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics
+.PHONY: tile-signoff-timing
+tile-signoff-timing: tile-gds
+	signoff run signoff/dfe_tile.toml -j 8 --only $(TILE_SIGNOFF_TIMING) --out build/signoff/tile-timing
+
+tile-signoff: tile-gds tile-views-final
+	signoff run signoff/dfe_tile.toml -j 8 --out build/signoff/tile-full

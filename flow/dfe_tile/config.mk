@@ -46,3 +46,4 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/placed.tcl
 export SKIP_REPORT_METRICS = 1
+include $(TILE_FLOW_DIR)/post_place.mk

@@ -1,4 +1,5 @@
 # abstract and one corner's timing view of the tile, from a DEF, one corner a session
+# With VIEW_SPEF the DEF is the routed tile: its tree is timed as built, on extracted parasitics.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
@@ -21,9 +22,16 @@ foreach vt {LVT RVT SLVT} {
 }
 
 read_def $::env(VIEW_DEF)
-read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name dfe_tile_$role $out/dfe_tile_$role.lib
 if {$role eq "slow"} {
