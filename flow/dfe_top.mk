@@ -3,6 +3,7 @@ TOP_PACKAGES = $(sort $(wildcard rtl/common/*_pkg.sv)) $(sort $(wildcard rtl/top
 TOP_RTL_FILES ?= $(TOP_PACKAGES) $(filter-out $(TOP_PACKAGES),$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
 TOP_TILE_LEF ?= build/tile/views/dfe_tile.lef
 TOP_TILE_LIB ?= build/tile/views/dfe_tile_slow.lib
+TOP_TILE_FAST_LIB ?= build/tile/views/dfe_tile_fast.lib
 TOP_SDC = constraints/dfe_top.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth/dfe_top.v
 TOP_HOOKS = $(wildcard flow/dfe_top/*.tcl) flow/dfe_top/config.mk
@@ -15,9 +16,10 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dfe_top
   WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(TOP_LAYOUT_EXE) NUM_CORES=4 \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
+  TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-gds top-signoff top-signoff-timing
 
 top-synth: $(TOP_NETLIST)
 
@@ -46,3 +48,48 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done
 top-check: $(TOP_BUILD)/place.done
 	TOP_DEF=$(TOP_RESULTS)/3_place.def TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_FLOW_CONFIG=flow/dfe_top/config.mk \
 	  openroad -exit -no_init scripts/check_top_floorplan.tcl
+
+top-cts: $(TOP_BUILD)/cts.done
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done
+	$(TOP_FLOW) do-cts
+	touch $@
+
+# routing, saved after global and after detailed routing
+top-route: $(TOP_BUILD)/route.done
+
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done
+	$(TOP_FLOW) do-grt
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final database, netlist and GDS for sign-off
+TOP_FINAL = $(TOP_BUILD)/final
+TOP_TILE_GDS ?= build/tile/final/dfe_tile.gds
+
+top-final: $(TOP_BUILD)/final.done
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
+	$(TOP_FLOW) do-finish
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/dfe_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/dfe_top.v
+	touch $@
+
+top-gds: $(TOP_BUILD)/final.done
+	@test -f $(TOP_TILE_GDS) || { echo "top-gds: the tile's GDS $(TOP_TILE_GDS) does not exist yet"; exit 1; }
+	$(TOP_FLOW) do-gds TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS))
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/dfe_top.gds
+
+# timing between layouts, and the whole sign-off of the routed top with the design rules last
+TOP_SIGNOFF_TIMING = slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics
+TOP_SIGNOFF_ALL = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,$(TOP_SIGNOFF_TIMING),rebuilt,levels,goals,faults,record,lvs,drc
+
+top-signoff-timing:
+	signoff run signoff/dfe_top.toml -j 4 --only $(TOP_SIGNOFF_TIMING) --out build/signoff/top-timing
+
+top-signoff: $(TOP_BUILD)/final.done
+	signoff run signoff/dfe_top.toml -j 4 --only $(TOP_SIGNOFF_ALL) --out build/signoff/top-full

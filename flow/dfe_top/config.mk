@@ -41,3 +41,26 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/placed_report.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree: own trunk, taps balanced to the tile's insertion, ring clock by the tree builder
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_FAST_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export TOP_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_REPEATER_DISTANCE = 120
+export TOP_CLOCK_MAX_SKEW = 20
+export TOP_TILE_INSERTION_BUDGET = 330
+export HOLD_SLACK_MARGIN = 5
+export TOP_CLOCK_DELAY_STEP = 18
+
+# routing: signals on M2 to M7, M7 over the tiles, M8 and M9 for the grid alone
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# The platform has no layout of the SRAM, which stays a black box in the GDS.
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -1,0 +1,92 @@
+# The tile's own insertion at the slow corner, from its timing view. A view of the placed tile has no tree, and
+# its figure is then the unbuffered net's; the tile's budget stands in until the routed tile's view exists.
+set ::clock_tile_insertion $::env(TOP_TILE_INSERTION_BUDGET)
+set ::clock_tile_view_has_tree 0
+set view [open $::env(TOP_TILE_LIB)]
+set text [read $view]
+close $view
+if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> figure]} {
+  if {$figure > 0 && $figure <= $::env(TOP_TILE_INSERTION_BUDGET)} {
+    set ::clock_tile_insertion $figure
+    set ::clock_tile_view_has_tree 1
+  }
+  puts [format "clock: tile view gives %.1f ps of insertion, balancing to %.1f ps" $figure $::clock_tile_insertion]
+}
+
+proc clock_mean_arrival {instances} {
+  set total 0.0
+  foreach name $instances {
+    set total [expr {$total + [get_property [get_pins "$name/CLK"] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $instances]}]
+}
+
+# Each tap gets delay buffers in front of it until its registers' mean arrival meets that of its tile's
+# registers: the tile's clock pin plus the tile's own insertion. The first round fills half of each gap, which
+# gives each tap's delay a buffer; later rounds fill the rest to the nearest buffer.
+set block [ord::get_db_block]
+set delay_master $::env(TOP_CLOCK_DELAY_CELL)
+set ::clock_balance {}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  dict for {key tap} $::clock_taps {
+    lassign $tap lane name registers input
+    set target [expr {[get_property [get_pins [dict get $::clock_tile_pins $lane]] arrival_max_rise] + $::clock_tile_insertion}]
+    set mean [clock_mean_arrival $registers]
+    if {$round == 1} {
+      set count [expr {int(floor(($target - $mean) / 2.0 / $::env(TOP_CLOCK_DELAY_STEP)))}]
+    } else {
+      lassign [dict get $::clock_balance $key] last_mean last_count
+      set step [expr {$last_count > 0 ? ($mean - $last_mean) / $last_count : $::env(TOP_CLOCK_DELAY_STEP)}]
+      set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+    }
+    set count [expr {max($count, 0)}]
+    dict set ::clock_balance $key [list $mean $count]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    unset_dont_touch $name
+    for {set index 0} {$index < $count} {incr index} {
+      set delay [insert_buffer -buffer_cell $delay_master -load_pins [get_pins "$name/$input"] -location $location \
+        -buffer_name "clock_${key}_delay" -net_name "clock_${key}_delay_net"]
+      set_dont_touch $delay
+      incr added
+    }
+    set_dont_touch $name
+  }
+  puts "clock: balance round $round added $added delay buffers"
+  if {$added == 0} {
+    break
+  }
+}
+
+# The SRAMs join the register tree on the net that clocks the nearest register of their controller.
+foreach entry $::clock_sram_pins {
+  lassign $entry lane sram
+  lassign [$sram getLocation] sram_x sram_y
+  set best ""
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "g_lane\[$lane\].u_hist." $name] != 0 || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set net [[$inst findITerm CLK] getNet]
+    }
+  }
+  [$sram findITerm clk] connect $net
+  puts "clock: SRAM of lane $lane on [$net getName]"
+}
+
+estimate_parasitics -placement
+dict for {key tap} $::clock_groups {
+  lassign $tap lane name registers
+  set target [expr {[get_property [get_pins [dict get $::clock_tile_pins $lane]] arrival_max_rise] + $::clock_tile_insertion}]
+  set arrivals [lmap register $registers { get_property [get_pins "$register/CLK"] arrival_max_rise }]
+  puts [format "clock: tap %-12s target %6.1f ps, registers %6.1f to %6.1f ps" $key $target \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
