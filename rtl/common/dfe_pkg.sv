@@ -43,33 +43,52 @@ package dfe_pkg;
   endfunction
 
   // |y - ta| <= |y - tb| reduces to one compare of y with a bound: {equal, ascending, bound}
-  function automatic logic [8:0] bound_of(input logic [6:0] first, input logic [6:0] second);
-    logic              ascending;
+  // The bound is built in two steps, so that no adder waits for a compare: the pair sum
+  // {equal, ascending, ta + tb + 1}, then the sum plus ascending, halved.
+  function automatic logic [9:0] pair_sum_of(input logic [6:0] first, input logic [6:0] second);
+    logic [7:0] sum;
+    sum = 8'(signed'(first)) + 8'(signed'(second)) + 8'sd1;
+    pair_sum_of = {first == second, signed'(first) < signed'(second), sum};
+  endfunction
+
+  // floor(sum / 2) + 1 when ascending, else ceil(sum / 2)
+  function automatic logic [8:0] bound_of_sum(input logic [9:0] pair_sum);
     logic signed [7:0] sum;
-    ascending = signed'(first) < signed'(second);
-    // floor(sum / 2) + 1 when ascending, else ceil(sum / 2), both as the upper bits of sum + 2 or sum + 1
-    sum = 8'(signed'(first)) + 8'(signed'(second)) + (ascending ? 8'sd2 : 8'sd1);
-    bound_of = {first == second, ascending, 7'(sum >>> 1)};
+    sum = signed'(pair_sum[7:0] + 8'(pair_sum[8]));
+    bound_of_sum = {pair_sum[9:8], 7'(sum >>> 1)};
   endfunction
 
-  // nearer threshold is the lower one
+  function automatic logic [8:0] bound_of(input logic [6:0] first, input logic [6:0] second);
+    bound_of = bound_of_sum(pair_sum_of(first, second));
+  endfunction
+
+  // nearer threshold is the lower one, given y >= bound as above
+  function automatic logic nearer_lower(input logic [1:0] flags, input logic above);
+    nearer_lower = flags[1] || (flags[0] ? !above : above);
+  endfunction
+
   function automatic logic keeps_lower(input logic [8:0] y, input logic [8:0] bound);
-    logic above;
-    above = signed'(y) >= 9'(signed'(bound[6:0]));
-    keeps_lower = bound[8] || (bound[7] ? !above : above);
+    keeps_lower = nearer_lower(bound[8:7], signed'(y) >= 9'(signed'(bound[6:0])));
   endfunction
 
-  // one compare with the bound of the level's two thresholds
+  // alternate of a level, given whether the lower threshold of a middle level is the nearer
+  function automatic logic [1:0] alternate_by(input logic [1:0] level, input logic lower);
+    case (level)
+      2'd0: alternate_by = 2'd1;
+      2'd1: alternate_by = lower ? 2'd0 : 2'd2;
+      2'd2: alternate_by = lower ? 2'd1 : 2'd3;
+      default: alternate_by = 2'd2;
+    endcase
+  endfunction
+
+  // both compares run ahead of the level
   function automatic logic [1:0] alternate_of(input logic [1:0] level, input logic [8:0] y,
                                               input logic [8:0] bound01, input logic [8:0] bound12);
-    logic lower;
-    lower = keeps_lower(y, level[1] ? bound12 : bound01);
-    case (level)
-      2'd0: alternate_of = 2'd1;
-      2'd1: alternate_of = lower ? 2'd0 : 2'd2;
-      2'd2: alternate_of = lower ? 2'd1 : 2'd3;
-      default: alternate_of = 2'd2;
-    endcase
+    logic lower01;
+    logic lower12;
+    lower01 = keeps_lower(y, bound01);
+    lower12 = keeps_lower(y, bound12);
+    alternate_of = alternate_by(level, level[1] ? lower12 : lower01);
   endfunction
 
   // the threshold between a level and its alternate, whose distance is the margin

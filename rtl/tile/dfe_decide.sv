@@ -8,9 +8,10 @@ module dfe_decide
   input  logic [1:0]            decided_start,
   input  logic [1:0]            alternate_start,
   input  logic [1:0]            first_pred,
-  input  logic [3:0][7:0]       feedback,
-  input  logic [8:0]            bound01,
-  input  logic [8:0]            bound12,
+  input  logic                  load,
+  input  logic [5:0]            tap,
+  input  logic [9:0]            pair01,
+  input  logic [9:0]            pair12,
   input  logic                  seam_take,
   input  logic [7:0]            seam_diff,
   input  logic [3:0]            seam_weight,
@@ -26,13 +27,42 @@ module dfe_decide
   output logic [1:0]            first_differs
 );
 
+  // configuration copy 4, kept beside the columns that it feeds
+  // Each alternate bound is held as an offset-binary compare value under every predecessor, so that no adder
+  // waits for the predecessor's level.
+  logic [3:0][7:0]      tap_feedback;
+  logic [8:0]           bound01;
+  logic [8:0]           bound12;
+  logic [3:0][7:0]      feedback_q;
+  logic [1:0][3:0][7:0] bound_offset_q;
+  logic [1:0][1:0]      bound_flags_q;
+
+  assign tap_feedback = feedback_of(tap);
+  assign bound01 = bound_of_sum(pair01);
+  assign bound12 = bound_of_sum(pair12);
+
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      feedback_q <= tap_feedback;
+      bound_flags_q[0] <= bound01[8:7];
+      bound_flags_q[1] <= bound12[8:7];
+      for (int k = 0; k < 4; k++) begin
+        bound_offset_q[0][k] <= effective_of(bound01[6:0], tap_feedback[k]);
+        bound_offset_q[1][k] <= effective_of(bound12[6:0], tap_feedback[k]);
+      end
+    end
+  end
+
   logic [46:0][1:0] resolved;
 
   for (genvar n = 0; n < 48; n++) begin : g_symbol
     logic [1:0] decided;
     logic [1:0] picked;
     logic [1:0] pred;
-    logic [8:0] equalized;
+    logic [3:0][8:0] equalized;
+    logic [7:0] offset;
+    logic [7:0] bound_offset;
+    logic       lower;
     logic [1:0] resolved_q;
     logic [6:0] sample_q;
     logic [1:0] level_n_q;
@@ -81,13 +111,20 @@ module dfe_decide
       assign resolved[n] = resolved_q;
     end
 
-    // S5: y under the decided predecessor, alternate; the level passes through inverted
-    assign equalized = 9'(signed'(sample_q)) + 9'(signed'(feedback[pred]));
+    // S5: y under every predecessor, then picked by the decided one; the level passes through inverted
+    for (genvar k = 0; k < 4; k++) begin : g_equalized
+      assign equalized[k] = 9'(signed'(sample_q)) + 9'(signed'(feedback_q[k]));
+    end
+
+    // alternate: one compare of the sample with the level's bound under the predecessor
+    assign offset = {1'b0, ~sample_q[6], sample_q[5:0]};
+    assign bound_offset = bound_offset_q[resolved_q[1]][pred];
+    assign lower = nearer_lower(bound_flags_q[resolved_q[1]], offset >= bound_offset);
 
     always_ff @(posedge gated_clk) begin
       level_n_q <= ~resolved_q;
-      alternate_q <= alternate_of(resolved_q, equalized, bound01, bound12);
-      y_q <= equalized;
+      alternate_q <= alternate_by(resolved_q, lower);
+      y_q <= equalized[pred];
     end
 
     assign level[n] = ~level_n_q;

@@ -94,10 +94,11 @@ module dfe_tile
   logic [20:0]          s1_thresh;
   logic [27:0]          s1_target;
   logic [4:0]           s1_theta;
+  logic                 s3_load;
+  logic [5:0]           s3_tap;
+  logic [9:0]           s3_pair01;
+  logic [9:0]           s3_pair12;
   logic [4:0]           s3_theta;
-  logic [3:0][7:0]      s4_feedback;
-  logic [8:0]           s4_bound01;
-  logic [8:0]           s4_bound12;
   logic [20:0]          s5_thresh;
   logic [27:0]          s5_target;
   logic [3:0][8:0]      s5_target_bound;
@@ -130,10 +131,11 @@ module dfe_tile
     .s1_thresh       (s1_thresh),
     .s1_target       (s1_target),
     .s1_theta        (s1_theta),
+    .s3_load         (s3_load),
+    .s3_tap          (s3_tap),
+    .s3_pair01       (s3_pair01),
+    .s3_pair12       (s3_pair12),
     .s3_theta        (s3_theta),
-    .s4_feedback     (s4_feedback),
-    .s4_bound01      (s4_bound01),
-    .s4_bound12      (s4_bound12),
     .s5_thresh       (s5_thresh),
     .s5_target       (s5_target),
     .s5_target_bound (s5_target_bound),
@@ -271,9 +273,10 @@ module dfe_tile
     .decided_start   (decided_start),
     .alternate_start (alternate_start),
     .first_pred      (s4_first_pred),
-    .feedback        (s4_feedback),
-    .bound01         (s4_bound01),
-    .bound12         (s4_bound12),
+    .load            (s3_load),
+    .tap             (s3_tap),
+    .pair01          (s3_pair01),
+    .pair12          (s3_pair12),
     .seam_take       (pick_take),
     .seam_diff       (pick_diff),
     .seam_weight     (s4_first_weight),

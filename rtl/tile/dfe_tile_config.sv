@@ -20,10 +20,11 @@ module dfe_tile_config
   output logic [20:0]           s1_thresh,
   output logic [27:0]           s1_target,
   output logic [4:0]            s1_theta,
+  output logic                  s3_load,
+  output logic [5:0]            s3_tap,
+  output logic [9:0]            s3_pair01,
+  output logic [9:0]            s3_pair12,
   output logic [4:0]            s3_theta,
-  output logic [3:0][7:0]       s4_feedback,
-  output logic [8:0]            s4_bound01,
-  output logic [8:0]            s4_bound12,
   output logic [20:0]           s5_thresh,
   output logic [27:0]           s5_target,
   output logic [3:0][8:0]       s5_target_bound,
@@ -131,6 +132,8 @@ module dfe_tile_config
   logic [11:0] shift3_q;
   logic [4:0]  theta3_q;
   logic [2:0]  errshift3_q;
+  logic [9:0]  pair01_3_q;
+  logic [9:0]  pair12_3_q;
 
   always_ff @(posedge gated_clk) begin
     if (enable[2]) begin
@@ -148,21 +151,25 @@ module dfe_tile_config
       shift3_q <= shift2_q;
       theta3_q <= theta2_q;
       errshift3_q <= errshift2_q;
+      pair01_3_q <= pair_sum_of(thresh2_q[6:0], thresh2_q[13:7]);
+      pair12_3_q <= pair_sum_of(thresh2_q[13:7], thresh2_q[20:14]);
     end
   end
 
+  // the decide stage keeps copy 4 of the feedback and bounds beside its columns, loaded from these
+  assign s3_load = enable[4];
+  assign s3_tap = tap3_q;
+  assign s3_pair01 = pair01_3_q;
+  assign s3_pair12 = pair12_3_q;
   assign s3_theta = theta3_q;
 
-  // copy 4, with the decide stage's feedback and bounds
-  logic [5:0]      tap4_q;
-  logic [20:0]     thresh4_q;
-  logic [27:0]     target4_q;
-  logic [11:0]     shift4_q;
-  logic [4:0]      theta4_q;
-  logic [2:0]      errshift4_q;
-  logic [3:0][7:0] feedback4_q;
-  logic [8:0]      bound01_4_q;
-  logic [8:0]      bound12_4_q;
+  // copy 4
+  logic [5:0]  tap4_q;
+  logic [20:0] thresh4_q;
+  logic [27:0] target4_q;
+  logic [11:0] shift4_q;
+  logic [4:0]  theta4_q;
+  logic [2:0]  errshift4_q;
 
   always_ff @(posedge gated_clk) begin
     if (enable[4]) begin
@@ -172,15 +179,8 @@ module dfe_tile_config
       shift4_q <= shift3_q;
       theta4_q <= theta3_q;
       errshift4_q <= errshift3_q;
-      feedback4_q <= feedback_of(tap3_q);
-      bound01_4_q <= bound_of(thresh3_q[6:0], thresh3_q[13:7]);
-      bound12_4_q <= bound_of(thresh3_q[13:7], thresh3_q[20:14]);
     end
   end
-
-  assign s4_feedback = feedback4_q;
-  assign s4_bound01 = bound01_4_q;
-  assign s4_bound12 = bound12_4_q;
 
   // copies 5 to 7, with the bounds that pick the nearer target of each LLR pair
   logic [5:0]  tap5_q;
