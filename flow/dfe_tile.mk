@@ -65,7 +65,7 @@ TILE_LATE_FLOW = $(TILE_FLOW) TILE_STAGE=late TILE_TREE_OPTIONS='$(TILE_TREE_OPT
 TILE_LOGS := $(TILE_WORK)/logs/asap7/dfe_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/dfe_tile/base
 TILE_CTS_SETTINGS := $(addprefix flow/dfe_tile/,post_place.mk clock_roots.tcl clock_repair.tcl stage_report.tcl) tools/tools.mk
-TILE_ROUTE_SETTINGS := flow/dfe_tile/global_routed.tcl
+TILE_ROUTE_SETTINGS := $(addprefix flow/dfe_tile/,route.mk routing_layers.tcl global_routed.tcl routed_repair.tcl)
 TILE_FINAL_SETTINGS := flow/dfe_tile/final_figures.tcl
 TILE_FINAL := $(TILE_BUILD)/final
 TILE_FINAL_DEF := $(TILE_FINAL)/dfe_tile.def

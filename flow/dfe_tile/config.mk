@@ -47,3 +47,4 @@ export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/placed.tcl
 export SKIP_REPORT_METRICS = 1
 include $(TILE_FLOW_DIR)/post_place.mk
+include $(TILE_FLOW_DIR)/route.mk

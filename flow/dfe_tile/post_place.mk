@@ -16,7 +16,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 # The tile's share of skew is 50 ps, of which 10 ps are left for routing. The slew aim at SS keeps the clock
 # pins within 60 ps at the typical corner.
 export TILE_TREE_SKEW = 40
-export TILE_TREE_SLEW = 75
+export TILE_TREE_SLEW = 70
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(TILE_TREE_OPTIONS)
 
 # timing repair after the tree, against the port budgets that the tree sets
@@ -27,9 +27,3 @@ export POST_CTS_TCL = $(TILE_FLOW_DIR)/clock_repair.tcl
 export TILE_CONSTRAINTS = $(TILE_ROOT)/constraints/dfe_tile.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-
-# routing
-export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_routed.tcl
-
-# final report on extracted parasitics
-export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_figures.tcl
