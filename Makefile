@@ -26,7 +26,7 @@ clean-vectors:
 
 # sign-off function group on both levels
 bench-top: vectors
-	signoff run signoff/dfe_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-top
+	signoff run signoff/dfe_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top
 
 bench-tile: vectors
 	signoff run signoff/dfe_tile.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-tile
