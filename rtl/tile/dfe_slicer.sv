@@ -5,8 +5,8 @@ module dfe_slicer
   input  logic [47:0][6:0]      sample,
   input  logic [2:0][3:0][7:0]  effective,
   input  logic [3:0][7:0]       feedback,
-  input  logic [8:0]            bound01,
-  input  logic [8:0]            bound12,
+  input  logic [9:0]            pair01,
+  input  logic [9:0]            pair12,
   output logic [47:0][7:0]      map,
   output logic [47:0][6:0]      sliced_sample,
   output logic [3:0][8:0]       first_y,
@@ -14,6 +14,13 @@ module dfe_slicer
   output logic [3:0][8:0]       last_y,
   output logic [3:0][1:0]       last_alternate
 );
+
+  // alternate bounds of the seam symbols, finished beside the sample adders
+  logic [8:0] bound01;
+  logic [8:0] bound12;
+
+  assign bound01 = bound_of_sum(pair01);
+  assign bound12 = bound_of_sum(pair12);
 
   for (genvar n = 0; n < 48; n++) begin : g_symbol
     logic [7:0] offset;

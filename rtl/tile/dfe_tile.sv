@@ -89,8 +89,8 @@ module dfe_tile
   logic                 s7_load;
   logic [2:0][3:0][7:0] s0_effective;
   logic [3:0][7:0]      s0_feedback;
-  logic [8:0]           s0_bound01;
-  logic [8:0]           s0_bound12;
+  logic [9:0]           s0_pair01;
+  logic [9:0]           s0_pair12;
   logic [20:0]          s1_thresh;
   logic [27:0]          s1_target;
   logic [4:0]           s1_theta;
@@ -126,8 +126,8 @@ module dfe_tile
     .s7_load         (s7_load),
     .s0_effective    (s0_effective),
     .s0_feedback     (s0_feedback),
-    .s0_bound01      (s0_bound01),
-    .s0_bound12      (s0_bound12),
+    .s0_pair01       (s0_pair01),
+    .s0_pair12       (s0_pair12),
     .s1_thresh       (s1_thresh),
     .s1_target       (s1_target),
     .s1_theta        (s1_theta),
@@ -175,8 +175,8 @@ module dfe_tile
     .sample          (s0_sample),
     .effective       (s0_effective),
     .feedback        (s0_feedback),
-    .bound01         (s0_bound01),
-    .bound12         (s0_bound12),
+    .pair01          (s0_pair01),
+    .pair12          (s0_pair12),
     .map             (s1_map),
     .sliced_sample   (s1_sample),
     .first_y         (s1_first_y),

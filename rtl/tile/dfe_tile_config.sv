@@ -15,8 +15,8 @@ module dfe_tile_config
   output logic                  s7_load,
   output logic [2:0][3:0][7:0]  s0_effective,
   output logic [3:0][7:0]       s0_feedback,
-  output logic [8:0]            s0_bound01,
-  output logic [8:0]            s0_bound12,
+  output logic [9:0]            s0_pair01,
+  output logic [9:0]            s0_pair12,
   output logic [20:0]           s1_thresh,
   output logic [27:0]           s1_target,
   output logic [4:0]            s1_theta,
@@ -58,7 +58,8 @@ module dfe_tile_config
   assign loading = cfg_load || |load_q;
   assign s7_load = reset || load_q[7];
 
-  // copy 0, with the slicer's effective thresholds, feedback and bounds worked out from the ports
+  // copy 0, with the slicer's effective thresholds, feedback and threshold pair sums worked out from the ports
+  // The ports arrive late in the load cycle, so the bounds are finished in the slicer from the pair sums.
   logic [5:0]           tap0_q;
   logic [20:0]          thresh0_q;
   logic [27:0]          target0_q;
@@ -67,8 +68,8 @@ module dfe_tile_config
   logic [2:0]           errshift0_q;
   logic [2:0][3:0][7:0] effective0_q;
   logic [3:0][7:0]      feedback0_q;
-  logic [8:0]           bound01_0_q;
-  logic [8:0]           bound12_0_q;
+  logic [9:0]           pair01_0_q;
+  logic [9:0]           pair12_0_q;
   logic [3:0][7:0]      port_feedback;
 
   assign port_feedback = feedback_of(cfg_tap);
@@ -82,8 +83,8 @@ module dfe_tile_config
       theta0_q <= cfg_theta;
       errshift0_q <= cfg_errshift;
       feedback0_q <= port_feedback;
-      bound01_0_q <= bound_of(cfg_thresh[6:0], cfg_thresh[13:7]);
-      bound12_0_q <= bound_of(cfg_thresh[13:7], cfg_thresh[20:14]);
+      pair01_0_q <= pair_sum_of(cfg_thresh[6:0], cfg_thresh[13:7]);
+      pair12_0_q <= pair_sum_of(cfg_thresh[13:7], cfg_thresh[20:14]);
       for (int j = 0; j < 3; j++) begin
         for (int k = 0; k < 4; k++) begin
           effective0_q[j][k] <= effective_of(cfg_thresh[7*j +: 7], port_feedback[k]);
@@ -94,8 +95,8 @@ module dfe_tile_config
 
   assign s0_effective = effective0_q;
   assign s0_feedback = feedback0_q;
-  assign s0_bound01 = bound01_0_q;
-  assign s0_bound12 = bound12_0_q;
+  assign s0_pair01 = pair01_0_q;
+  assign s0_pair12 = pair12_0_q;
 
   // copies 1 to 3
   logic [5:0]  tap1_q;
