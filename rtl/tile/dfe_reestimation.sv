@@ -6,6 +6,7 @@ module dfe_reestimation
   input  logic          reset,
   input  logic          in_valid,
   input  logic          in_load,
+  input  logic          in_tap_load,
   input  logic [95:0]   in_level,
   // Symbols 0 and 47 only pass through with their seam flags, and the first symbol of a pair needs no
   // sample, so some bits of the ports below are never read.
@@ -42,6 +43,15 @@ module dfe_reestimation
   end
 
   assign active = s8_valid_q || s9_valid_q;
+
+  // tap copy 7 for the gather, loaded with the word that enters S7
+  logic [5:0] tap_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (in_tap_load) begin
+      tap_q <= in_tap;
+    end
+  end
 
   // configuration copy for S9 and S10
   logic [20:0] threshold_q;
@@ -94,7 +104,7 @@ module dfe_reestimation
     .y_second                  (y_second),
     .distance                  (in_bd[1315:28]),
     .weight                    (in_weight[187:4]),
-    .tap                       (in_tap),
+    .tap                       (tap_q),
     .pair_index                (pair_index),
     .level_first               (level_first),
     .downward_first            (downward_first),

@@ -106,7 +106,8 @@ module dfe_tile
   logic [27:0]          s6_target;
   logic [11:0]          s6_shift;
   logic [2:0]           s6_errshift;
-  logic [5:0]           s7_tap;
+  logic                 s6_load;
+  logic [5:0]           s6_tap;
   logic [20:0]          s7_thresh;
   logic [27:0]          s7_target;
   logic [11:0]          s7_shift;
@@ -143,7 +144,8 @@ module dfe_tile
     .s6_target       (s6_target),
     .s6_shift        (s6_shift),
     .s6_errshift     (s6_errshift),
-    .s7_tap          (s7_tap),
+    .s6_load         (s6_load),
+    .s6_tap          (s6_tap),
     .s7_thresh       (s7_thresh),
     .s7_target       (s7_target),
     .s7_shift        (s7_shift)
@@ -393,6 +395,7 @@ module dfe_tile
     .reset        (rst_q),
     .in_valid     (valid_q[7]),
     .in_load      (s7_load),
+    .in_tap_load  (s6_load),
     .in_level     (s7_level),
     .in_alt       (s7_alternate),
     .in_y         (s7_y),
@@ -401,7 +404,7 @@ module dfe_tile
     .in_weight    (s7_weight),
     .in_llr       (s7_llr),
     .in_seam_flag (s7_seam_flag),
-    .in_tap       (s7_tap),
+    .in_tap       (s6_tap),
     .in_thresh    (s7_thresh),
     .in_target    (s7_target),
     .in_shift     (s7_shift),

@@ -32,7 +32,8 @@ module dfe_tile_config
   output logic [27:0]           s6_target,
   output logic [11:0]           s6_shift,
   output logic [2:0]            s6_errshift,
-  output logic [5:0]            s7_tap,
+  output logic                  s6_load,
+  output logic [5:0]            s6_tap,
   output logic [20:0]           s7_thresh,
   output logic [27:0]           s7_target,
   output logic [11:0]           s7_shift
@@ -196,7 +197,6 @@ module dfe_tile_config
   logic [27:0] target6_q;
   logic [11:0] shift6_q;
   logic [2:0]  errshift6_q;
-  logic [5:0]  tap7_q;
   logic [20:0] thresh7_q;
   logic [27:0] target7_q;
   logic [11:0] shift7_q;
@@ -222,7 +222,6 @@ module dfe_tile_config
       errshift6_q <= errshift5_q;
     end
     if (enable[7]) begin
-      tap7_q <= tap6_q;
       thresh7_q <= thresh6_q;
       target7_q <= target6_q;
       shift7_q <= shift6_q;
@@ -236,7 +235,10 @@ module dfe_tile_config
   assign s6_target = target6_q;
   assign s6_shift = shift6_q;
   assign s6_errshift = errshift6_q;
-  assign s7_tap = tap7_q;
+
+  // the re-estimation keeps copy 7 of the tap beside the gather, loaded from copy 6
+  assign s6_load = enable[7];
+  assign s6_tap = tap6_q;
   assign s7_thresh = thresh7_q;
   assign s7_target = target7_q;
   assign s7_shift = shift7_q;
