@@ -5,9 +5,10 @@ module dfe_branch
   input  logic [47:0][1:0]       level,
   input  logic [47:0][1:0]       alternate,
   input  logic [47:0][8:0]       y,
+  input  logic                   load,
   input  logic [20:0]            thresh,
   input  logic [27:0]            target,
-  input  logic [3:0][8:0]        target_bound,
+  input  logic [3:0][9:0]        target_pair,
   input  logic [4:0]             theta,
   input  logic                   pick_take,
   input  logic [7:0]             pick_diff,
@@ -30,6 +31,23 @@ module dfe_branch
   output logic [1:0][1:0]        seam_differs,
   output logic [1:0]             seam_flag
 );
+
+  // configuration copy 5, kept beside the columns that it feeds
+  logic [20:0]     thresh_q;
+  logic [27:0]     target_q;
+  logic [3:0][8:0] target_bound_q;
+  logic [4:0]      theta_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (load) begin
+      thresh_q <= thresh;
+      target_q <= target;
+      theta_q <= theta;
+      for (int j = 0; j < 4; j++) begin
+        target_bound_q[j] <= bound_of_sum(target_pair[j]);
+      end
+    end
+  end
 
   logic [47:0][4:0] margin;
   logic [47:0]      low_margin;
@@ -57,9 +75,9 @@ module dfe_branch
     logic [6:0]      lsb_raw_q;
 
     // margin: distance to the threshold between the level and its alternate
-    assign threshold = threshold_of(level[n], alternate[n], thresh);
+    assign threshold = threshold_of(level[n], alternate[n], thresh_q);
     assign margin[n] = 5'(distance_of(y[n], threshold, MARGIN_LIMIT));
-    assign low_margin[n] = margin[n] < theta;
+    assign low_margin[n] = margin[n] < theta_q;
 
     // level, with the seam rewrite: a pick of the next word takes symbol 47 to its alternate
     if (n == 47) begin : g_rewrite
@@ -73,14 +91,14 @@ module dfe_branch
 
     // branch distances
     for (genvar j = 0; j < 4; j++) begin : g_target
-      assign bd[j] = 7'(distance_of(y[n], target[7*j +: 7], DISTANCE_LIMIT));
+      assign bd[j] = 7'(distance_of(y[n], target_q[7*j +: 7], DISTANCE_LIMIT));
     end
 
     // nearer target of each pair, by a compare of y with the pair's bound
-    assign min01 = keeps_lower(y[n], target_bound[0]) ? bd[0] : bd[1];
-    assign min23 = keeps_lower(y[n], target_bound[1]) ? bd[2] : bd[3];
-    assign min03 = keeps_lower(y[n], target_bound[2]) ? bd[0] : bd[3];
-    assign min12 = keeps_lower(y[n], target_bound[3]) ? bd[1] : bd[2];
+    assign min01 = keeps_lower(y[n], target_bound_q[0]) ? bd[0] : bd[1];
+    assign min23 = keeps_lower(y[n], target_bound_q[1]) ? bd[2] : bd[3];
+    assign min03 = keeps_lower(y[n], target_bound_q[2]) ? bd[0] : bd[3];
+    assign min12 = keeps_lower(y[n], target_bound_q[3]) ? bd[1] : bd[2];
 
     // raw LLR: the levels that disagree with the hard bit against those that agree
     assign msb_other = hard[1] ? min01 : min23;

@@ -99,10 +99,11 @@ module dfe_tile
   logic [9:0]           s3_pair01;
   logic [9:0]           s3_pair12;
   logic [4:0]           s3_theta;
-  logic [20:0]          s5_thresh;
-  logic [27:0]          s5_target;
-  logic [3:0][8:0]      s5_target_bound;
-  logic [4:0]           s5_theta;
+  logic                 s4_load;
+  logic [20:0]          s4_thresh;
+  logic [27:0]          s4_target;
+  logic [3:0][9:0]      s4_target_pair;
+  logic [4:0]           s4_theta;
   logic [27:0]          s6_target;
   logic [11:0]          s6_shift;
   logic [2:0]           s6_errshift;
@@ -137,10 +138,11 @@ module dfe_tile
     .s3_pair01       (s3_pair01),
     .s3_pair12       (s3_pair12),
     .s3_theta        (s3_theta),
-    .s5_thresh       (s5_thresh),
-    .s5_target       (s5_target),
-    .s5_target_bound (s5_target_bound),
-    .s5_theta        (s5_theta),
+    .s4_load         (s4_load),
+    .s4_thresh       (s4_thresh),
+    .s4_target       (s4_target),
+    .s4_target_pair  (s4_target_pair),
+    .s4_theta        (s4_theta),
     .s6_target       (s6_target),
     .s6_shift        (s6_shift),
     .s6_errshift     (s6_errshift),
@@ -327,10 +329,11 @@ module dfe_tile
     .level            (s5_level),
     .alternate        (s5_alternate),
     .y                (s5_y),
-    .thresh           (s5_thresh),
-    .target           (s5_target),
-    .target_bound     (s5_target_bound),
-    .theta            (s5_theta),
+    .load             (s4_load),
+    .thresh           (s4_thresh),
+    .target           (s4_target),
+    .target_pair      (s4_target_pair),
+    .theta            (s4_theta),
     .pick_take        (pick_take),
     .pick_diff        (pick_diff),
     .follows          (follows),

@@ -25,10 +25,11 @@ module dfe_tile_config
   output logic [9:0]            s3_pair01,
   output logic [9:0]            s3_pair12,
   output logic [4:0]            s3_theta,
-  output logic [20:0]           s5_thresh,
-  output logic [27:0]           s5_target,
-  output logic [3:0][8:0]       s5_target_bound,
-  output logic [4:0]            s5_theta,
+  output logic                  s4_load,
+  output logic [20:0]           s4_thresh,
+  output logic [27:0]           s4_target,
+  output logic [3:0][9:0]       s4_target_pair,
+  output logic [4:0]            s4_theta,
   output logic [27:0]           s6_target,
   output logic [11:0]           s6_shift,
   output logic [2:0]            s6_errshift,
@@ -165,13 +166,14 @@ module dfe_tile_config
   assign s3_pair12 = pair12_3_q;
   assign s3_theta = theta3_q;
 
-  // copy 4
-  logic [5:0]  tap4_q;
-  logic [20:0] thresh4_q;
-  logic [27:0] target4_q;
-  logic [11:0] shift4_q;
-  logic [4:0]  theta4_q;
-  logic [2:0]  errshift4_q;
+  // copy 4, with the target pair sums whose bounds pick the nearer target of each LLR pair
+  logic [5:0]      tap4_q;
+  logic [20:0]     thresh4_q;
+  logic [27:0]     target4_q;
+  logic [11:0]     shift4_q;
+  logic [4:0]      theta4_q;
+  logic [2:0]      errshift4_q;
+  logic [3:0][9:0] target_pair4_q;
 
   always_ff @(posedge gated_clk) begin
     if (enable[4]) begin
@@ -181,17 +183,26 @@ module dfe_tile_config
       shift4_q <= shift3_q;
       theta4_q <= theta3_q;
       errshift4_q <= errshift3_q;
+      target_pair4_q[0] <= pair_sum_of(target3_q[6:0], target3_q[13:7]);
+      target_pair4_q[1] <= pair_sum_of(target3_q[20:14], target3_q[27:21]);
+      target_pair4_q[2] <= pair_sum_of(target3_q[6:0], target3_q[27:21]);
+      target_pair4_q[3] <= pair_sum_of(target3_q[13:7], target3_q[20:14]);
     end
   end
 
-  // copies 5 to 7, with the bounds that pick the nearer target of each LLR pair
+  // the branch stage keeps copy 5 of its fields beside its columns, loaded from these
+  assign s4_load = enable[5];
+  assign s4_thresh = thresh4_q;
+  assign s4_target = target4_q;
+  assign s4_target_pair = target_pair4_q;
+  assign s4_theta = theta4_q;
+
+  // copies 5 to 7
   logic [5:0]  tap5_q;
   logic [20:0] thresh5_q;
   logic [27:0] target5_q;
   logic [11:0] shift5_q;
-  logic [4:0]  theta5_q;
   logic [2:0]  errshift5_q;
-  logic [3:0][8:0] target_bound5_q;
   logic [5:0]  tap6_q;
   logic [20:0] thresh6_q;
   logic [27:0] target6_q;
@@ -207,12 +218,7 @@ module dfe_tile_config
       thresh5_q <= thresh4_q;
       target5_q <= target4_q;
       shift5_q <= shift4_q;
-      theta5_q <= theta4_q;
       errshift5_q <= errshift4_q;
-      target_bound5_q[0] <= bound_of(target4_q[6:0], target4_q[13:7]);
-      target_bound5_q[1] <= bound_of(target4_q[20:14], target4_q[27:21]);
-      target_bound5_q[2] <= bound_of(target4_q[6:0], target4_q[27:21]);
-      target_bound5_q[3] <= bound_of(target4_q[13:7], target4_q[20:14]);
     end
     if (enable[6]) begin
       tap6_q <= tap5_q;
@@ -228,10 +234,6 @@ module dfe_tile_config
     end
   end
 
-  assign s5_thresh = thresh5_q;
-  assign s5_target = target5_q;
-  assign s5_target_bound = target_bound5_q;
-  assign s5_theta = theta5_q;
   assign s6_target = target6_q;
   assign s6_shift = shift6_q;
   assign s6_errshift = errshift6_q;
