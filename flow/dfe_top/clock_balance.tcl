@@ -1,16 +1,26 @@
-# The tile's own insertion at the slow corner, from its timing view. A view of the placed tile has no tree, and
-# its figure is then the unbuffered net's; the tile's budget stands in until the routed tile's view exists.
+# The tile's own insertion at the slow corner, midway between the earliest and the latest of its registers as
+# its timing view gives them. A view of the placed tile has no tree, and its figure is then the unbuffered
+# net's; the tile's budget stands in until the routed tile's view exists.
 set ::clock_tile_insertion $::env(TOP_TILE_INSERTION_BUDGET)
 set ::clock_tile_view_has_tree 0
 set view [open $::env(TOP_TILE_LIB)]
 set text [read $view]
 close $view
-if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> figure]} {
-  if {$figure > 0 && $figure <= $::env(TOP_TILE_INSERTION_BUDGET)} {
-    set ::clock_tile_insertion $figure
+set figures {}
+set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+foreach kind {min max} {
+  if {[regexp [string map [list KIND $kind] $pattern] $text -> figure]} {
+    dict set figures $kind $figure
+  }
+}
+if {[dict exists $figures max]} {
+  set latest [dict get $figures max]
+  set earliest [expr {[dict exists $figures min] ? [dict get $figures min] : $latest}]
+  if {$earliest > 0 && $latest <= $::env(TOP_TILE_INSERTION_BUDGET)} {
+    set ::clock_tile_insertion [expr {($earliest + $latest) / 2}]
     set ::clock_tile_view_has_tree 1
   }
-  puts [format "clock: tile view gives %.1f ps of insertion, balancing to %.1f ps" $figure $::clock_tile_insertion]
+  puts [format "clock: tile view gives %.1f to %.1f ps of insertion, balancing to %.1f ps" $earliest $latest $::clock_tile_insertion]
 }
 
 proc clock_mean_arrival {instances} {

@@ -88,6 +88,7 @@ while {$span >= 1} {
       set child_x [expr {([lindex $leaves $first] + [lindex $leaves [expr {$first + $span - 1}]]) / 2}]
       set name "clock_h${span}_[expr {$index + $side}]"
       set wire [clock_wire $name [list $x $trunk_y] [list $child_x $trunk_y] $net]
+      set parent_net([expr {$index + $side}]) $net
       lappend next_nets [clock_buffer $name $::clock_trunk_master $child_x $trunk_y $wire]
       lappend next_points $child_x
     }
@@ -111,18 +112,27 @@ for {set k 0} {$k < 8} {incr k} {
   $tile_pin disconnect
   $tile_pin connect $leaf
 
-  # The north strip's spur crosses the tile on the top routing layer, unbuffered. Its clock gate hangs on the
-  # spur's end without a tap, since that branch is the longest, and takes its delay in front of its own pin.
-  set south [clock_buffer "clock_south$k" $::clock_tap_master [expr {$x - 1.0}] $leaf_y $leaf]
-  set spur [clock_buffer "clock_spur$k" $::clock_trunk_master [expr {$x + 1.0}] $leaf_y $leaf]
+  # The north strip's spur crosses the tile on the top routing layer, unbuffered, and starts one level up the
+  # H-tree, since it is the longest branch. The output feeder's clock gate hangs on the spur's end and takes its
+  # delay in front of its own pin.
+  set spur [clock_buffer "clock_spur$k" $::clock_trunk_master [expr {$x + 1.0}] $leaf_y $parent_net($k)]
   set north [clock_buffer "clock_north$k" $::clock_trunk_master $x $north_y $spur]
   set tap_net(north_gate$k) $north
-  foreach {group stem y} [list south_free $south [expr {$leaf_y - 1.08}] south_gate $south [expr {$leaf_y - 2.16}] \
+  foreach {group stem y} [list south_free $leaf [expr {$leaf_y - 1.08}] south_gate $leaf [expr {$leaf_y - 2.16}] \
       north_free $north [expr {$north_y + 0.54}]] {
     set tap [clock_buffer "clock_${group}$k" $::clock_tap_master $x $y $stem]
     dict set ::clock_taps "$group$k" [list $k "clock_${group}$k" {}]
     lappend ::clock_tap_nets [$tap getName]
     set tap_net($group$k) $tap
+  }
+}
+
+# The clock gates of the feeders drive 336 and 384 registers each, so they take the strongest plain gate.
+set gate_master [[ord::get_db] findMaster $::env(TOP_CLOCK_GATE_CELL)]
+foreach pin [$clock_net getITerms] {
+  set inst [$pin getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
   }
 }
 

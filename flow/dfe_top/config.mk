@@ -52,15 +52,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_DELAY_STEP = 18
+export TOP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export TOP_CLOCK_REPEATER_DISTANCE = 120
 export TOP_CLOCK_MAX_SKEW = 20
 export TOP_TILE_INSERTION_BUDGET = 330
 export HOLD_SLACK_MARGIN = 5
-export TOP_CLOCK_DELAY_STEP = 18
 
-# routing: signals on M2 to M7, M7 over the tiles, M8 and M9 for the grid alone
-export SKIP_INCREMENTAL_REPAIR = 0
-
+# final layout
 # The platform has no layout of the SRAM, which stays a black box in the GDS.
 export ADDITIONAL_GDS = $(TOP_TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram7_.*
