@@ -66,6 +66,7 @@ TILE_LOGS := $(TILE_WORK)/logs/asap7/dfe_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/dfe_tile/base
 TILE_CTS_SETTINGS := $(addprefix flow/dfe_tile/,post_place.mk clock_roots.tcl clock_repair.tcl stage_report.tcl) tools/tools.mk
 TILE_ROUTE_SETTINGS := $(addprefix flow/dfe_tile/,route.mk routing_layers.tcl global_routed.tcl routed_repair.tcl)
+TILE_FILL_SETTINGS := flow/dfe_tile/route_faults.tcl
 TILE_FINAL_SETTINGS := flow/dfe_tile/final_figures.tcl
 TILE_FINAL := $(TILE_BUILD)/final
 TILE_FINAL_DEF := $(TILE_FINAL)/dfe_tile.def
@@ -81,6 +82,7 @@ tile-cts: tile-place
 
 tile-route: tile-cts
 	$(call tile_stale,5_1_grt.odb,$(TILE_ROUTE_SETTINGS))
+	$(call tile_stale,5_3_fillcell.odb,$(TILE_FILL_SETTINGS))
 	$(TILE_LATE_FLOW) route
 
 tile-final: tile-route

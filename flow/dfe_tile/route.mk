@@ -10,5 +10,10 @@ export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/routed_repair.tcl
 export TILE_ROUTED_SETUP_MARGIN = 0
 export TILE_ROUTED_HOLD_MARGIN = 10
 
+# the whole tile's check after the routes, and the nets near each fault routed again, before fill
+export PRE_FILLCELL_TCL = $(TILE_FLOW_DIR)/route_faults.tcl
+export TILE_ROUTED_CHECK_ROUNDS = 3
+export TILE_ROUTED_CHECK_MARGIN = 1.0
+
 # final report on extracted parasitics
 export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final_figures.tcl
