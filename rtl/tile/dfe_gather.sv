@@ -8,7 +8,6 @@ module dfe_gather
   input  logic [206:0]               y_second,
   input  logic [1287:0]              distance,
   input  logic [183:0]               weight,
-  input  logic [5:0]                 tap,
   output logic [REESTIMATORS*5-1:0]  pair_index,
   output logic [REESTIMATORS*2-1:0]  level_first,
   output logic [REESTIMATORS-1:0]    downward_first,
@@ -21,7 +20,7 @@ module dfe_gather
   output logic [REESTIMATORS-1:0]    low_second,
   output logic [REESTIMATORS*7-1:0]  distance_second,
   output logic [REESTIMATORS*7-1:0]  alternate_distance_second,
-  output logic [REESTIMATORS*9-1:0]  y_alternate,
+  output logic [REESTIMATORS*9-1:0]  y_second_gathered,
   output logic [REESTIMATORS*4-1:0]  weight_second
 );
 
@@ -40,7 +39,7 @@ module dfe_gather
     logic       low_second;
     logic [6:0] distance_second;
     logic [6:0] alternate_distance_second;
-    logic [8:0] y_alternate;
+    logic [8:0] y_second;
     logic [3:0] weight_second;
   } operands_t;
 
@@ -50,25 +49,16 @@ module dfe_gather
     return distances[choice*7 +: 7];
   endfunction
 
-  // An alternate is always a neighbouring level, so it travels as one bit. Under the first symbol's
-  // alternate the second symbol's sample moves by twice the tap.
-  logic signed [8:0] tap_twice;
-  logic signed [8:0] tap_twice_negated;
-
-  assign tap_twice = {{2{tap[5]}}, tap, 1'b0};
-  assign tap_twice_negated = -tap_twice;
-
+  // an alternate is always a neighbouring level, so it travels as one bit
   operands_t operands [PAIRS];
 
   for (genvar q = 0; q < PAIRS; q++) begin : g_pair
     localparam int FIRST = 2*q;
     localparam int SECOND = 2*q+1;
 
-    logic              downward;
-    logic signed [8:0] y_moved;
+    logic downward;
 
     assign downward = alternate[FIRST*2 +: 2] < level[FIRST*2 +: 2];
-    assign y_moved = y_second[q*9 +: 9] + (downward ? tap_twice : tap_twice_negated);
 
     assign operands[q].pair_index = 5'(q);
     assign operands[q].level_first = level[FIRST*2 +: 2];
@@ -82,7 +72,7 @@ module dfe_gather
     assign operands[q].low_second = low[SECOND];
     assign operands[q].distance_second = pick_distance(distance[SECOND*28 +: 28], level[SECOND*2 +: 2]);
     assign operands[q].alternate_distance_second = pick_distance(distance[SECOND*28 +: 28], alternate[SECOND*2 +: 2]);
-    assign operands[q].y_alternate = y_moved;
+    assign operands[q].y_second = y_second[q*9 +: 9];
     assign operands[q].weight_second = weight[SECOND*4 +: 4];
   end
 
@@ -109,7 +99,7 @@ module dfe_gather
     assign low_second[r] = gathered.low_second;
     assign distance_second[r*7 +: 7] = gathered.distance_second;
     assign alternate_distance_second[r*7 +: 7] = gathered.alternate_distance_second;
-    assign y_alternate[r*9 +: 9] = gathered.y_alternate;
+    assign y_second_gathered[r*9 +: 9] = gathered.y_second;
     assign weight_second[r*4 +: 4] = gathered.weight_second;
   end
 

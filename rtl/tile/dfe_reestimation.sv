@@ -44,7 +44,7 @@ module dfe_reestimation
 
   assign active = s8_valid_q || s9_valid_q;
 
-  // tap copy 7 for the gather, loaded with the word that enters S7
+  // tap copy 7, loaded with the word that enters S7
   logic [5:0] tap_q;
 
   always_ff @(posedge gated_clk) begin
@@ -54,14 +54,26 @@ module dfe_reestimation
   end
 
   // configuration copy for S9 and S10
-  logic [20:0] threshold_q;
-  logic [27:0] target_q;
-  logic [11:0] shift_q;
+  // The second symbol's sample under the first symbol's alternate moves by twice the tap, so the thresholds
+  // and targets are held moved the other way, one set for each direction, and no adder precedes the gather.
+  logic [1:0][2:0][8:0] threshold_moved_q;
+  logic [1:0][3:0][8:0] target_moved_q;
+  logic [11:0]          shift_q;
+  logic signed [8:0]    tap_twice;
 
+  assign tap_twice = {{2{tap_q[5]}}, tap_q, 1'b0};
+
+  // index 1 serves an alternate below the level, under which the sample moves by plus twice the tap
   always_ff @(posedge gated_clk) begin
     if (in_load) begin
-      threshold_q <= in_thresh;
-      target_q <= in_target;
+      for (int j = 0; j < 3; j++) begin
+        threshold_moved_q[0][j] <= 9'(signed'(in_thresh[7*j +: 7])) + tap_twice;
+        threshold_moved_q[1][j] <= 9'(signed'(in_thresh[7*j +: 7])) - tap_twice;
+      end
+      for (int j = 0; j < 4; j++) begin
+        target_moved_q[0][j] <= 9'(signed'(in_target[7*j +: 7])) + tap_twice;
+        target_moved_q[1][j] <= 9'(signed'(in_target[7*j +: 7])) - tap_twice;
+      end
       shift_q <= in_shift;
     end
   end
@@ -81,7 +93,7 @@ module dfe_reestimation
   logic [REESTIMATORS-1:0]       low_second;
   logic [REESTIMATORS*7-1:0]     distance_second;
   logic [REESTIMATORS*7-1:0]     alternate_distance_second;
-  logic [REESTIMATORS*9-1:0]     y_alternate;
+  logic [REESTIMATORS*9-1:0]     y_second_gathered;
   logic [REESTIMATORS*4-1:0]     weight_second;
 
   dfe_pair_select u_pair_select (
@@ -104,7 +116,6 @@ module dfe_reestimation
     .y_second                  (y_second),
     .distance                  (in_bd[1315:28]),
     .weight                    (in_weight[187:4]),
-    .tap                       (tap_q),
     .pair_index                (pair_index),
     .level_first               (level_first),
     .downward_first            (downward_first),
@@ -117,7 +128,7 @@ module dfe_reestimation
     .low_second                (low_second),
     .distance_second           (distance_second),
     .alternate_distance_second (alternate_distance_second),
-    .y_alternate               (y_alternate),
+    .y_second_gathered         (y_second_gathered),
     .weight_second             (weight_second)
   );
 
@@ -145,10 +156,10 @@ module dfe_reestimation
       .low_second                (low_second[r]),
       .distance_second           (distance_second[r*7 +: 7]),
       .alternate_distance_second (alternate_distance_second[r*7 +: 7]),
-      .y_alternate               (y_alternate[r*9 +: 9]),
+      .y_second                  (y_second_gathered[r*9 +: 9]),
       .weight_second             (weight_second[r*4 +: 4]),
-      .threshold                 (threshold_q),
-      .target                    (target_q),
+      .threshold_moved           (threshold_moved_q),
+      .target_moved              (target_moved_q),
       .shift                     (shift_q),
       .served_low_first          (served_low_first[r]),
       .served_low_second         (served_low_second[r]),

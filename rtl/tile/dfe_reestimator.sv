@@ -1,29 +1,29 @@
 module dfe_reestimator (
-  input  logic        gated_clk,
-  input  logic [4:0]  pair_index,
-  input  logic [1:0]  level_first,
-  input  logic        downward_first,
-  input  logic        low_first,
-  input  logic [6:0]  distance_first,
-  input  logic [6:0]  alternate_distance_first,
-  input  logic [3:0]  weight_first,
-  input  logic [1:0]  level_second,
-  input  logic        downward_second,
-  input  logic        low_second,
-  input  logic [6:0]  distance_second,
-  input  logic [6:0]  alternate_distance_second,
-  input  logic [8:0]  y_alternate,
-  input  logic [3:0]  weight_second,
-  input  logic [20:0] threshold,
-  input  logic [27:0] target,
-  input  logic [11:0] shift,
-  output logic        served_low_first,
-  output logic        served_low_second,
-  output logic [4:0]  result_index,
-  output logic [1:0]  change_first,
-  output logic [1:0]  change_second,
-  output logic [2:0]  value_first,
-  output logic [2:0]  value_second
+  input  logic                   gated_clk,
+  input  logic [4:0]             pair_index,
+  input  logic [1:0]             level_first,
+  input  logic                   downward_first,
+  input  logic                   low_first,
+  input  logic [6:0]             distance_first,
+  input  logic [6:0]             alternate_distance_first,
+  input  logic [3:0]             weight_first,
+  input  logic [1:0]             level_second,
+  input  logic                   downward_second,
+  input  logic                   low_second,
+  input  logic [6:0]             distance_second,
+  input  logic [6:0]             alternate_distance_second,
+  input  logic [8:0]             y_second,
+  input  logic [3:0]             weight_second,
+  input  logic [1:0][2:0][8:0]   threshold_moved,
+  input  logic [1:0][3:0][8:0]   target_moved,
+  input  logic [11:0]            shift,
+  output logic                   served_low_first,
+  output logic                   served_low_second,
+  output logic [4:0]             result_index,
+  output logic [1:0]             change_first,
+  output logic [1:0]             change_second,
+  output logic [2:0]             value_first,
+  output logic [2:0]             value_second
 );
 
   // sat((difference * weight + round) >> shift, 7), taken on twice the product so that rounding needs no shift
@@ -53,7 +53,7 @@ module dfe_reestimator (
   logic       low_second_q;
   logic [6:0] distance_second_q;
   logic [6:0] alternate_distance_second_q;
-  logic [8:0] y_alternate_q;
+  logic [8:0] y_second_q;
   logic [3:0] weight_second_q;
 
   always_ff @(posedge gated_clk) begin
@@ -69,7 +69,7 @@ module dfe_reestimator (
     low_second_q <= low_second;
     distance_second_q <= distance_second;
     alternate_distance_second_q <= alternate_distance_second;
-    y_alternate_q <= y_alternate;
+    y_second_q <= y_second;
     weight_second_q <= weight_second;
   end
 
@@ -82,17 +82,18 @@ module dfe_reestimator (
   assign alternate_first = downward_first_q ? level_first_q - 2'd1 : level_first_q + 2'd1;
   assign alternate_second = downward_second_q ? level_second_q - 2'd1 : level_second_q + 2'd1;
 
-  // second symbol sliced under the first symbol's alternate
-  logic signed [9:0] y_moved;
+  // second symbol sliced under the first symbol's alternate, against the thresholds and targets moved the
+  // other way
+  logic signed [9:0] y_plain;
   logic [2:0]        above;
   logic [1:0]        level_moved;
   logic [6:0]        distance_to_target [4];
   logic [6:0]        distance_moved;
 
-  assign y_moved = {y_alternate_q[8], y_alternate_q};
+  assign y_plain = {y_second_q[8], y_second_q};
 
   for (genvar j = 0; j < 3; j++) begin : g_threshold
-    assign above[j] = y_moved >= $signed({{3{threshold[7*j+6]}}, threshold[7*j +: 7]});
+    assign above[j] = y_plain >= 10'(signed'(threshold_moved[downward_first_q][j]));
   end
 
   assign level_moved = {1'b0, above[0]} + {1'b0, above[1]} + {1'b0, above[2]};
@@ -101,7 +102,7 @@ module dfe_reestimator (
     logic signed [9:0] offset;
     logic [9:0]        magnitude;
 
-    assign offset = y_moved - $signed({{3{target[7*j+6]}}, target[7*j +: 7]});
+    assign offset = y_plain - 10'(signed'(target_moved[downward_first_q][j]));
     assign magnitude = offset[9] ? -offset : offset;
     assign distance_to_target[j] = (magnitude > 10'd127) ? 7'd127 : magnitude[6:0];
   end
