@@ -12,12 +12,12 @@ CHECKS_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_CLOCK_GATE_MODEL := $(CHECKS_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECKS_SRAM_MODEL := tb/models/fakeram7_256x32.sv
 
-.PHONY: check-reset-4state check-slvt check-floorplan-figures check-bitslice check-scan-shift check-bad-inputs
+.PHONY: check-reset-4state check-slvt check-floorplan-figures check-bitslice check-scan-shift check-power-ratio check-clock-tree check-flat-timing check-bad-inputs
 
 # latest layouts: the routed one once it exists, else the placed one
 CHECKS_TILE_DEF ?= $(firstword $(wildcard build/tile/final/dfe_tile.def) build/tile/dfe_tile_placed.def)
-CHECKS_TILE_SIGNOFF ?= build/signoff/dfe_tile
-CHECKS_TOP_SIGNOFF ?= build/signoff/dfe_top
+CHECKS_TILE_SIGNOFF ?= build/signoff/tile-full
+CHECKS_TOP_SIGNOFF ?= build/signoff/top-full
 CHECKS_TOP_DEF ?= $(firstword $(wildcard build/top/final/dfe_top.def) build/top/orfs/results/asap7/dfe_top/base/3_place.def)
 
 # four-state reset: no control output unknown once each reset has acted
@@ -107,11 +107,100 @@ check-scan-shift: $(SCAN_BUILD)/tile/netlist.v $(SCAN_BUILD)/top/netlist.v
 	  $(call scan_flush,$(SCAN_BUILD)/top,36,tests/scan/scan_dut_top.sv,$(SCAN_BUILD)/top/netlist.v $(SCAN_BUILD)/tile/netlist.v \
 	    $(CHECKS_SRAM_MODEL),$$flops,--hierarchical $(abspath tests/tile_block.vlt))
 
+# idle against full-load power of the standard cells, from the bench's workload and idle runs on the netlists:
+# the routed ones with their typical parasitics once sign-off has run, else the synthesized ones with an ideal clock
+POWER_BUILD := $(CHECKS_BUILD)/power
+POWER_LIMIT_PCT := 15
+POWER_ROUTED := $(and $(wildcard $(CHECKS_TOP_SIGNOFF)/layout/final.v),$(wildcard $(CHECKS_TILE_SIGNOFF)/layout/final.v))
+POWER_TOP_NETLIST ?= $(if $(POWER_ROUTED),$(CHECKS_TOP_SIGNOFF)/layout/final.v,build/top/synth/dfe_top.v)
+POWER_TILE_NETLIST ?= $(if $(POWER_ROUTED),$(CHECKS_TILE_SIGNOFF)/layout/final.v,build/tile/synth/dfe_tile.v)
+POWER_TOP_SPEF ?= $(if $(POWER_ROUTED),$(CHECKS_TOP_SIGNOFF)/parasitics/TT.spef)
+POWER_TILE_SPEF ?= $(if $(POWER_ROUTED),$(CHECKS_TILE_SIGNOFF)/parasitics/TT.spef)
+POWER_BENCH := $(POWER_BUILD)/obj/Vbench
+
+$(POWER_BUILD)/top.v: $(POWER_TOP_NETLIST)
+	$(call simulation_netlist,$<,$@)
+
+$(POWER_BUILD)/tile.v: $(POWER_TILE_NETLIST)
+	$(call simulation_netlist,$<,$@)
+
+# the bench as sign-off builds it, with a harness that writes the activity of a window
+$(POWER_BENCH): $(POWER_BUILD)/top.v $(POWER_BUILD)/tile.v tb/dfe_tb.sv tests/power/power_harness.cpp
+	cd $(POWER_BUILD) && $(CHECKS_VERILATOR) --cc --exe --build --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
+	  --top-module dfe_tb --prefix Vbench -Mdir obj --hierarchical $(abspath tests/tile_block.vlt) top.v tile.v \
+	  $(abspath $(CHECKS_SRAM_MODEL) tb/dfe_tb.sv tests/power/power_harness.cpp) $(CHECKS_CELL_SOURCES) > build.log 2>&1 \
+	  || { grep -m5 '%Error' build.log; exit 1; }
+
+# power of one run: name, log
+run_power = $(POWER_BENCH) +test=$(1) +vectors=$(BUILD)/vectors +verilator+rand+reset+2 +verilator+seed+1 > $(2).bench.log 2>&1; \
+	{ grep -qx 'BENCH PASS' $(2).bench.log && ! grep -q 'BENCH FAIL' $(2).bench.log; } \
+	  || { tail -3 $(2).bench.log; echo "FAIL: the $(1) run fails on the netlist"; exit 1; }; \
+	from=$$(sed -n 's/^FIGURE $(1)_from_ns //p' $(2).bench.log); to=$$(sed -n 's/^FIGURE $(1)_to_ns //p' $(2).bench.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "FAIL: the $(1) run names no power window"; exit 1; }; \
+	echo "$(1): activity from $$from to $$to ns"; \
+	$(POWER_BENCH) +test=$(1) +vectors=$(BUILD)/vectors +verilator+rand+reset+2 +verilator+seed+1 +power_saif=$(2).saif \
+	  +power_from_ns=$$from +power_to_ns=$$to > $(2).trace.log 2>&1 || { tail -3 $(2).trace.log; exit 1; }; \
+	CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=$(MODE_SDC_func) CHECK_TOP_NETLIST=$(POWER_TOP_NETLIST) \
+	  CHECK_TILE_NETLIST=$(POWER_TILE_NETLIST) CHECK_TOP_SPEF=$(POWER_TOP_SPEF) CHECK_TILE_SPEF=$(POWER_TILE_SPEF) \
+	  CHECK_SAIF=$(2).saif CHECK_SAIF_SCOPE=dfe_tb/dut CHECK_RUN=$(1) CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) \
+	  FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl > $(2).power.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(2).power.log; exit 1; }
+
+check-power-ratio: $(POWER_BENCH) $(SEQ_COPIES)
+	@test -f $(BUILD)/vectors/workload.meta.hex || { echo "FAIL: no bench vectors under $(BUILD)/vectors"; exit 1; }
+	@echo "netlists $(POWER_TOP_NETLIST) and $(POWER_TILE_NETLIST)"
+	$(call run_power,workload,$(POWER_BUILD)/workload)
+	$(call run_power,idle,$(POWER_BUILD)/idle)
+	python3 scripts/checks/power_ratio.py --limit $(POWER_LIMIT_PCT) $(POWER_BUILD)/workload.power.log $(POWER_BUILD)/idle.power.log
+
+# The clock tree and flat timing read each level's netlist and extracted parasitics from its sign-off run.
+CHECKS_TIMER ?= sta -no_splash -exit
+CHECKS_SEQ_LIBRARIES := $(CHECKS_BUILD)/liberty
+INSERTION_LIMIT_PS := 595
+SKEW_LIMIT_PS := 100
+
+# The kit's clock gate times its clock arc only under an enable condition, which can leave the registers behind a
+# gate untimed, so the run-time copies drop that condition, as sign-off does.
+SEQ_COPIES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT,$(CHECKS_SEQ_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(CHECKS_SEQ_LIBRARIES)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# flat session: script, corner, mode, constraints, netlists and parasitics, report
+flat_session = mkdir -p $(dir $(6)); CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_SDC=$(4) $(5) CHECK_REPORT=$(6).txt \
+	CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) CHECK_INSERTION_PS=$(INSERTION_LIMIT_PS) CHECK_SKEW_PS=$(SKEW_LIMIT_PS) \
+	FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/$(1).tcl > $(6).log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|FAIL|pass|flat)' $(6).log; [ $$status -eq 0 ] && grep -q '^pass' $(6).log
+
+# each level's netlist and parasitics; the corner is the shell's
+FLAT_LEVELS = CHECK_TOP_NETLIST=$(CHECKS_TOP_SIGNOFF)/layout/final.v CHECK_TILE_NETLIST=$(CHECKS_TILE_SIGNOFF)/layout/final.v \
+	CHECK_TOP_SPEF=$(CHECKS_TOP_SIGNOFF)/parasitics/$$corner.spef CHECK_TILE_SPEF=$(CHECKS_TILE_SIGNOFF)/parasitics/$$corner.spef
+MODE_SDC_func := constraints/dfe_top.sdc
+MODE_SDC_shift := constraints/dfe_top_shift.sdc
+
+# insertion from core_clk and skew over every register of the block, at the slow and fast corners
+check-clock-tree: $(SEQ_COPIES)
+	failed=0; for corner in SS FF; do \
+	  $(call flat_session,clock_tree,$$corner,func,$(MODE_SDC_func),$(FLAT_LEVELS),$(CHECKS_BUILD)/clock/$$corner) || failed=1; \
+	done; exit $$failed
+
+# setup and hold across the hierarchy in both modes
+check-flat-timing: $(SEQ_COPIES)
+	failed=0; for mode in func shift; do for corner in SS FF; do \
+	  sdc=$(MODE_SDC_func); [ $$mode = shift ] && sdc=$(MODE_SDC_shift); \
+	  $(call flat_session,flat_timing,$$corner,$$mode,$$sdc,$(FLAT_LEVELS),$(CHECKS_BUILD)/flat/$$mode-$$corner) || failed=1; \
+	done; done; exit $$failed
+
 # every check on an input that it must refuse: each must print its figure and fail
+# the hand-made netlists, parasitics and reports are written by tests/cases/check_fixtures.py
+FIXTURES := $(CHECKS_BUILD)/fixtures
+SKEWED_LEVELS := CHECK_TOP_NETLIST=$(FIXTURES)/clock_top_skewed.v CHECK_TILE_NETLIST=$(FIXTURES)/clock_tile.v \
+	CHECK_TOP_SPEF=$(FIXTURES)/clock_top_skewed.spef CHECK_TILE_SPEF=$(FIXTURES)/clock_tile.spef
 must_refuse = mkdir -p $(CHECKS_BUILD)/bad; ! ( $(1) ) > $(CHECKS_BUILD)/bad/$(2).log 2>&1 \
 	&& grep '^FIGURE' $(CHECKS_BUILD)/bad/$(2).log | sed 's/$$/ (refused as it must be)/'
 
-check-bad-inputs:
+check-bad-inputs: $(SEQ_COPIES)
+	python3 tests/cases/check_fixtures.py $(FIXTURES)
 	$(call must_refuse,$(MAKE) -s -f scripts/checks/checks.mk check-reset-4state RESET_X_PLUSARGS=+no_core_reset,reset)
 	$(call must_refuse,python3 scripts/checks/slvt_share.py --limit $(SLVT_LIMIT_PCT) case=tests/cases/slvt_heavy.def,slvt)
 	$(call tile_floorplan_report,tests/cases/tile_off_column.settings,tests/cases/tile_off_column.def,tests/cases/tile_off_column.def,$(CHECKS_BUILD)/bad/tile.log)
@@ -119,5 +208,9 @@ check-bad-inputs:
 	$(call must_refuse,python3 scripts/checks/floorplan_figures.py columns $(CHECKS_BUILD)/bad/tile.log --least $(BITSLICE_LEAST_PCT),bitslice)
 	$(call top_floorplan_report,tests/cases/top_wide_channel.def,tests/cases/top_tile_block.lef,$(CHECKS_BUILD)/bad/top.log)
 	$(call must_refuse,python3 scripts/checks/floorplan_figures.py channels $(CHECKS_BUILD)/bad/top.log --limit $(PLAIN_CHANNEL_LIMIT_UM) --count 3,channels)
-	$(call simulation_netlist,tests/cases/scan_broken_tile.v,$(CHECKS_BUILD)/bad/scan/netlist.v)
+	$(call simulation_netlist,$(FIXTURES)/scan_broken_tile.v,$(CHECKS_BUILD)/bad/scan/netlist.v)
 	$(call must_refuse,$(call scan_flush,$(CHECKS_BUILD)/bad/scan,4,tests/scan/scan_dut_tile.sv,$(CHECKS_BUILD)/bad/scan/netlist.v,12),scan)
+	$(call must_refuse,python3 scripts/checks/power_ratio.py --limit $(POWER_LIMIT_PCT) $(FIXTURES)/power_full_load.log \
+	  $(FIXTURES)/power_idle_high.log,power)
+	$(call must_refuse,$(call flat_session,clock_tree,SS,func,tests/cases/clock_fixture.sdc,$(SKEWED_LEVELS),$(CHECKS_BUILD)/bad/clock/SS),clock)
+	$(call must_refuse,$(call flat_session,flat_timing,FF,func,tests/cases/clock_fixture.sdc,$(SKEWED_LEVELS),$(CHECKS_BUILD)/bad/flat/FF),flat)
