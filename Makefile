@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all ci model-test vectors bench-top bench-tile early-tile early-top signoff-function clean-vectors
+.PHONY: all ci model-test vectors bench-top bench-tile early-tile early-top signoff-function clean-vectors signoff
 
 all: ci
 
@@ -43,3 +43,17 @@ early-tile: tile-place
 
 early-top: top-synth
 	signoff run signoff/dfe_top.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-top-early
+
+# Every level from a clean checkout to GDS, the whole sign-off of each level and every own check. Each item
+# runs even when one before it fails, and the last line counts them. The top reads the routed tile's views,
+# so they are not rebuilt from the placed tile.
+OWN_CHECKS := check-reset-4state check-slvt check-floorplan-figures check-bitslice check-scan-shift \
+	check-power-ratio check-clock-tree check-flat-timing check-bad-inputs
+signoff: vectors
+	@failed=(); \
+	for item in tile-signoff top-gds top-signoff $(OWN_CHECKS); do \
+	  echo "=== $$item"; \
+	  $(MAKE) -o $(TILE_VIEW_DIR)/dfe_tile_slow.lib $$item || failed+=($$item); \
+	done; \
+	echo "failed: $${failed[*]:-none}"; \
+	[ $${#failed[@]} -eq 0 ]

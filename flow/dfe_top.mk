@@ -84,12 +84,11 @@ top-gds: $(TOP_BUILD)/final.done
 	$(TOP_FLOW) do-gds TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS))
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/dfe_top.gds
 
-# timing between layouts, and the whole sign-off of the routed top with the design rules last
+# timing between layouts, and the whole sign-off of the routed top, whose figures go to runs/signoff.csv
 TOP_SIGNOFF_TIMING = slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics
-TOP_SIGNOFF_ALL = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,$(TOP_SIGNOFF_TIMING),rebuilt,levels,goals,faults,record,lvs,drc
 
 top-signoff-timing:
 	signoff run signoff/dfe_top.toml -j 4 --only $(TOP_SIGNOFF_TIMING) --out build/signoff/top-timing
 
 top-signoff: $(TOP_BUILD)/final.done
-	signoff run signoff/dfe_top.toml -j 4 --only $(TOP_SIGNOFF_ALL) --out build/signoff/top-full
+	signoff run signoff/dfe_top.toml -j 4 --record --out build/signoff/top-full

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# every landing: function group, tile flow through global placement, equivalence, early sign-off, floorplan checks
+# every landing: function group, tile flow through global placement, equivalence, early sign-off, floorplan
+# checks, the four-state reset check, and each own check on the bad input that it must refuse
 set -u
 cd "$(dirname "$0")/.."
 
@@ -44,6 +45,8 @@ step tile-equivalence make -s tile-equivalence
 step tile-floorplan make -s tile-check
 step early-tile make -s early-tile
 step early-top make -s early-top
+step reset-4state make -s check-reset-4state
+step bad-inputs make -s check-bad-inputs
 
 echo
 for name in "${failures[@]}"; do

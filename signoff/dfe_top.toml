@@ -24,6 +24,32 @@ lef = "build/tile/views/dfe_tile.lef"
 gds = "build/tile/final/dfe_tile.gds"
 lib = { slow = "build/tile/views/dfe_tile_slow.lib", typical = "build/tile/views/dfe_tile_typical.lib", fast = "build/tile/views/dfe_tile_fast.lib" }
 
+# crossings between core_clk and ring_clk, and the raw resets (Indus-DFE specification, Clocks and modes,
+# Posted core-domain accesses and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_ctrl.ack_q", "g_lane[*].u_node.req_q", "u_reset.core_reset_q"]
+reason = "the four-phase request and acknowledge of each lane's posted access, and the core reset seen by the ring side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.stage1_q"]
+reason = "ring_rst_n is asynchronous; it is asserted at once and released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stage1_q"]
+reason = "core_rst_n is asynchronous; it is asserted at once and released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_ctrl.result_q", "g_lane[*].u_node.address_q", "g_lane[*].u_node.thresh_q",
+  "g_lane[*].u_node.theta_q", "g_lane[*].u_node.target_q", "g_lane[*].u_node.tap_q", "g_lane[*].u_node.shift_q",
+  "g_lane[*].u_node.data_q", "g_lane[*].u_node.errshift_q", "g_lane[*].u_node.command_q"]
+reason = "shadow configuration, command, address and data of a posted access, and the core result, are held still while the synchronized request or acknowledge that loads them on the other side is high; the bench's config, refusal and histogram runs load them in mid-traffic"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
