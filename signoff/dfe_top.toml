@@ -22,6 +22,7 @@ name = "fakeram7_256x32"
 name = "dfe_tile"
 lef = "build/tile/views/dfe_tile.lef"
 gds = "build/tile/final/dfe_tile.gds"
+report = "build/signoff/tile-full/report.json"
 lib = { slow = "build/tile/views/dfe_tile_slow.lib", typical = "build/tile/views/dfe_tile_typical.lib", fast = "build/tile/views/dfe_tile_fast.lib" }
 
 # crossings between core_clk and ring_clk, and the raw resets (Indus-DFE specification, Clocks and modes,
