@@ -192,7 +192,7 @@ check-flat-timing: $(SEQ_COPIES)
 	done; done; exit $$failed
 
 # every check on an input that it must refuse: each must print its figure and fail
-# the hand-made netlists, parasitics and reports are written by tests/cases/check_fixtures.py
+# the hand-made netlists, parasitics and reports are written by tests/check_fixtures.py
 FIXTURES := $(CHECKS_BUILD)/fixtures
 SKEWED_LEVELS := CHECK_TOP_NETLIST=$(FIXTURES)/clock_top_skewed.v CHECK_TILE_NETLIST=$(FIXTURES)/clock_tile.v \
 	CHECK_TOP_SPEF=$(FIXTURES)/clock_top_skewed.spef CHECK_TILE_SPEF=$(FIXTURES)/clock_tile.spef
@@ -200,7 +200,7 @@ must_refuse = mkdir -p $(CHECKS_BUILD)/bad; ! ( $(1) ) > $(CHECKS_BUILD)/bad/$(2
 	&& grep '^FIGURE' $(CHECKS_BUILD)/bad/$(2).log | sed 's/$$/ (refused as it must be)/'
 
 check-bad-inputs: $(SEQ_COPIES)
-	python3 tests/cases/check_fixtures.py $(FIXTURES)
+	python3 tests/check_fixtures.py $(FIXTURES)
 	$(call must_refuse,$(MAKE) -s -f scripts/checks/checks.mk check-reset-4state RESET_X_PLUSARGS=+no_core_reset,reset)
 	$(call must_refuse,python3 scripts/checks/slvt_share.py --limit $(SLVT_LIMIT_PCT) case=tests/cases/slvt_heavy.def,slvt)
 	$(call tile_floorplan_report,tests/cases/tile_off_column.settings,tests/cases/tile_off_column.def,tests/cases/tile_off_column.def,$(CHECKS_BUILD)/bad/tile.log)
