@@ -142,7 +142,7 @@ run_power = $(POWER_BENCH) +test=$(1) +vectors=$(BUILD)/vectors +verilator+rand+
 	  +power_from_ns=$$from +power_to_ns=$$to > $(2).trace.log 2>&1 || { tail -3 $(2).trace.log; exit 1; }; \
 	CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=$(MODE_SDC_func) CHECK_TOP_NETLIST=$(POWER_TOP_NETLIST) \
 	  CHECK_TILE_NETLIST=$(POWER_TILE_NETLIST) CHECK_TOP_SPEF=$(POWER_TOP_SPEF) CHECK_TILE_SPEF=$(POWER_TILE_SPEF) \
-	  CHECK_SAIF=$(2).saif CHECK_SAIF_SCOPE=dfe_tb/dut CHECK_RUN=$(1) CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) \
+	  CHECK_ACTIVITY=$(2).saif CHECK_ACTIVITY_SCOPE=dfe_tb/dut CHECK_RUN=$(1) CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) \
 	  FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl > $(2).power.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(2).power.log; exit 1; }
 
