@@ -378,6 +378,13 @@ top's feeder data registers are gated by their lane's valid, while the feeder va
 Clock gates, synchronizers and the SRAM each sit behind a wrapper (``dfe_clock_gate``, ``dfe_sync``,
 ``dfe_sram``).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``33bcb19``: both levels were routed to GDS and run through the whole sign-off on it,
+and the tile's run passed. From this commit on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
+
 Implementation plan
 -------------------
 

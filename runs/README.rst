@@ -5,6 +5,12 @@ One row for each run that decided something. Figures are at the slow corner (SS,
 and 27 ps of setup uncertainty, unless a record says otherwise. Each row's record gives the cause, the fix
 and the figures before and after.
 
+The records tile-01 to tile-03, top-04 and top-05 hold their figures in their own tables and have no row here.
+
+Corrections to two commit messages: the message of ``2187b1c`` says the path "had been -20 ps before placement
+repair"; that figure came from an earlier run. The message of ``6d275cf`` gives +34.2 ps as the low-margin flags'
+slack before the change; the run read +45.7 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -44,7 +50,27 @@ and the figures before and after.
      - not run
      - not run
      - not recorded
+   * - `tile-04-signed-off.rst`_
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +21.7
+     - 0
+     - +14.7 (FF)
+     - not recorded
+     - 0
+     - 12,092
+   * - `top-06-full-signoff.rst`_
+     - top
+     - whole sign-off, FAIL (clock slew at TT)
+     - +59.0
+     - 0
+     - +5.0
+     - 196 tracks, 152 edges
+     - 0
+     - 6,318 (top cells)
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
 .. _03-top-placement.rst: 03-top-placement.rst
+.. _tile-04-signed-off.rst: tile-04-signed-off.rst
+.. _top-06-full-signoff.rst: top-06-full-signoff.rst
