@@ -41,3 +41,6 @@ Own checks on the two sign-off layouts (each level's final netlist and extracted
   skew 84.6 ps at SS and 66.9 ps at FF (limit 100): pass.
 - bit-slice on the routed tile: 9,796 of 9,796 column registers in their column: pass.
 - SLVT share: tile 17.8%, top 0%: pass. Starting utilization 58.0%, plain channels 4.336 um: pass.
+- flat timing, func mode: setup +21.7 ps at SS, hold +14.3 ps at SS and +5.0 ps at FF: pass. The shift mode's
+  sessions had not ended when the run was stopped, so shift has no flat result.
+- power ratio and scan shift on the routed netlists: not finished when the run was stopped; no result.

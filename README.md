@@ -45,8 +45,8 @@ uncertainty. Figures that rest on the SRAM's typical-only model (top power, top 
 | SLVT share, each level | at most 35% | tile 17.8%, top 0% | own SLVT check |
 | line / branch coverage | at least 90% | top 99.7% / 99.6%; tile 100% / 100% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | sign-off mutants |
-| idle against full-load power | at most 15% | see `runs/top-06-full-signoff.rst` | own power check |
-| flat timing across both levels, both modes | met | see `runs/top-06-full-signoff.rst` | own flat timing check |
+| idle against full-load power | at most 15% | not finished (the run was stopped) | own power check |
+| flat timing across both levels, both modes | met | func: setup +21.7 ps SS, hold +5.0 ps FF; shift: not finished | own flat timing check |
 
 Open items are listed in `signoff/pending` and in `runs/top-06-full-signoff.rst`.
 
