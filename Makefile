@@ -8,6 +8,7 @@ THREADS ?= 4
 
 all: ci
 
+include flow/stamps.mk
 -include tools/tools.mk
 -include tools/top.mk
 -include flow/dfe_tile.mk

@@ -27,14 +27,16 @@ TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 tile-synth: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTHESIS_SCRIPT)
+$(eval $(call stamp_rule,tile-synth,$(TILE_RTL) $(TILE_SDC) $(TILE_SYNTHESIS_SCRIPT)))
+$(TILE_NETLIST): $(call stamp,tile-synth)
 	mkdir -p $(TILE_SYNTH)
 	$(call tile_synthesis,$(TILE_SYNTH),$(TILE_SDC),$(TILE_RTL))
 
 # a new netlist, constraint or placement setting starts the layout afresh
 TILE_PLACE_SETTINGS := $(addprefix flow/dfe_tile/,config.mk outline.tcl pins.tcl scan_swap.tcl pdn.tcl floorplan_view.tcl \
 	columns.tcl scan_chains.tcl repair.tcl placed.tcl)
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC) $(TILE_PLACE_SETTINGS)
+$(eval $(call stamp_rule,tile-layout,$(TILE_NETLIST) $(TILE_SDC) $(TILE_PLACE_SETTINGS)))
+$(TILE_RESULTS)/1_2_yosys.v: $(call stamp,tile-layout)
 	rm -rf $(TILE_WORK)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $@
@@ -59,8 +61,8 @@ tile-check: tile-place
 		[ $$status -eq 0 ] && grep -q '^tile floorplan check: all passed' $(TILE_BUILD)/check_floorplan.log
 
 # clock tree, routing and the final layout, each stage from the saved one before it
-# A stage runs again when its own settings are newer than its database, and the flow then redoes every later
-# stage.
+# A stage runs again when the content of its own settings changed after its database was saved, and the flow
+# then redoes every later stage.
 TILE_LATE_FLOW = $(TILE_FLOW) TILE_STAGE=late TILE_TREE_OPTIONS='$(TILE_TREE_OPTIONS)'
 TILE_LOGS := $(TILE_WORK)/logs/asap7/dfe_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/dfe_tile/base
@@ -71,22 +73,26 @@ TILE_FINAL_SETTINGS := flow/dfe_tile/final_figures.tcl
 TILE_FINAL := $(TILE_BUILD)/final
 TILE_FINAL_DEF := $(TILE_FINAL)/dfe_tile.def
 
-# result to rebuild, settings it follows
-tile_stale = if [ -n "$$(find $(2) -newer $(TILE_RESULTS)/$(1) 2>/dev/null)" ]; then rm -f $(TILE_RESULTS)/$(1); fi
+# result to rebuild, stamp of the settings it follows
+tile_stale = if [ -n "$$(find $(call stamp,$(2)) -newer $(TILE_RESULTS)/$(1) 2>/dev/null)" ]; then rm -f $(TILE_RESULTS)/$(1); fi
+$(eval $(call stamp_rule,tile-cts,$(TILE_CTS_SETTINGS)))
+$(eval $(call stamp_rule,tile-route,$(TILE_ROUTE_SETTINGS)))
+$(eval $(call stamp_rule,tile-fill,$(TILE_FILL_SETTINGS)))
+$(eval $(call stamp_rule,tile-final,$(TILE_FINAL_SETTINGS)))
 
 .PHONY: tile-cts tile-route tile-final tile-gds tile-views-final tile-signoff
 
-tile-cts: tile-place
-	$(call tile_stale,4_1_cts.odb,$(TILE_CTS_SETTINGS))
+tile-cts: tile-place $(call stamp,tile-cts)
+	$(call tile_stale,4_1_cts.odb,tile-cts)
 	$(TILE_LATE_FLOW) cts
 
-tile-route: tile-cts
-	$(call tile_stale,5_1_grt.odb,$(TILE_ROUTE_SETTINGS))
-	$(call tile_stale,5_3_fillcell.odb,$(TILE_FILL_SETTINGS))
+tile-route: tile-cts $(call stamp,tile-route) $(call stamp,tile-fill)
+	$(call tile_stale,5_1_grt.odb,tile-route)
+	$(call tile_stale,5_3_fillcell.odb,tile-fill)
 	$(TILE_LATE_FLOW) route
 
-tile-final: tile-route
-	$(call tile_stale,6_1_fill.odb,$(TILE_FINAL_SETTINGS))
+tile-final: tile-route $(call stamp,tile-final)
+	$(call tile_stale,6_1_fill.odb,tile-final)
 	$(TILE_LATE_FLOW) $(TILE_LOGS)/6_report.log
 	mkdir -p $(TILE_FINAL)
 	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL_DEF)
@@ -114,7 +120,8 @@ define tile_views
 	done
 endef
 
-$(TILE_VIEW_DIR)/dfe_tile_slow.lib: $(TILE_PLACED_DEF) flow/dfe_tile/views.tcl $(TILE_SDC)
+$(eval $(call stamp_rule,tile-views,$(TILE_PLACED_DEF) flow/dfe_tile/views.tcl $(TILE_SDC)))
+$(TILE_VIEW_DIR)/dfe_tile_slow.lib: $(call stamp,tile-views)
 	$(call tile_views,$(TILE_PLACED_DEF))
 
 # views of the routed tile, which replace those of the placed one

@@ -6,7 +6,8 @@ TOP_TILE_LIB ?= build/tile/views/dfe_tile_slow.lib
 TOP_TILE_FAST_LIB ?= build/tile/views/dfe_tile_fast.lib
 TOP_SDC = constraints/dfe_top.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth/dfe_top.v
-TOP_HOOKS = $(wildcard flow/dfe_top/*.tcl) flow/dfe_top/config.mk
+TOP_CTS_HOOKS = $(addprefix flow/dfe_top/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl)
+TOP_HOOKS = $(filter-out $(TOP_CTS_HOOKS),$(wildcard flow/dfe_top/*.tcl)) flow/dfe_top/config.mk
 TOP_WORK = $(abspath $(TOP_BUILD)/orfs)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dfe_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/dfe_top/base
@@ -23,7 +24,13 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dfe_top
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LEF) tools/synth_top.tcl
+# Each stage follows the content of its inputs (flow/stamps.mk). The clock tree's own scripts restart the flow
+# at the tree; every other setting, the netlist and the tile's views restart it at the floorplan.
+$(eval $(call stamp_rule,top-synth,$(TOP_RTL_FILES) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LEF) tools/synth_top.tcl))
+$(eval $(call stamp_rule,top-layout,$(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call stamp_rule,top-cts,$(TOP_CTS_HOOKS)))
+
+$(TOP_NETLIST): $(call stamp,top-synth)
 	mkdir -p $(TOP_BUILD)/synth
 	TOP_SYNTH_DIR=$(TOP_BUILD)/synth TOP_RTL_FILES="$(TOP_RTL_FILES)" TOP_SDC=$(TOP_SDC) \
 	  TOP_TILE_LIB=$(TOP_TILE_LIB) TOP_TILE_LEF=$(TOP_TILE_LEF) \
@@ -32,7 +39,7 @@ $(TOP_NETLIST): $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LEF) tool
 
 top-floorplan: $(TOP_BUILD)/floorplan.done
 
-$(TOP_BUILD)/floorplan.done: $(TOP_NETLIST) $(TOP_HOOKS) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+$(TOP_BUILD)/floorplan.done: $(call stamp,top-layout)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -51,7 +58,7 @@ top-check: $(TOP_BUILD)/place.done
 
 top-cts: $(TOP_BUILD)/cts.done
 
-$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(call stamp,top-cts)
 	$(TOP_FLOW) do-cts
 	touch $@
 
