@@ -71,10 +71,17 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# The SRAMs join the register tree on the net that clocks the nearest register of their controller.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed by the net in front of the leaf that clocks
+# the nearest register of its controller: the SRAM is then clocked one buffer down from there, as those
+# registers are, and its pin and the wire across the escape gap load no register leaf. Hung on that leaf itself,
+# they raised the slew at its registers over the limit.
+set dbu [$block getDefUnits]
 foreach entry $::clock_sram_pins {
   lassign $entry lane sram
-  lassign [$sram getLocation] sram_x sram_y
+  set sram_pin [$sram findITerm clk]
+  set box [$sram_pin getBBox]
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
   set best ""
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -82,15 +89,25 @@ foreach entry $::clock_sram_pins {
       continue
     }
     lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
-      set net [[$inst findITerm CLK] getNet]
+      set leaf [[$inst findITerm CLK] getNet]
     }
   }
-  [$sram findITerm clk] connect $net
-  puts "clock: SRAM of lane $lane on [$net getName]"
+  set feed $leaf
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal]} {
+      set feed [[[$pin getInst] findITerm A] getNet]
+    }
+  }
+  set output [clock_buffer "clock_sram$lane" $::clock_tap_master [expr {double($pin_x) / $dbu - 2.0}] \
+    [expr {double($pin_y) / $dbu}] $feed]
+  $sram_pin connect $output
+  set_dont_touch "clock_sram$lane"
+  puts "clock: SRAM of lane $lane on its own buffer, fed from [$feed getName] in front of [$leaf getName]"
 }
+detailed_placement
 
 estimate_parasitics -placement
 dict for {key tap} $::clock_groups {

@@ -210,4 +210,5 @@ global_connect
 
 # The tree builder builds below the taps and on the ring clock. The trunk above them stays as placed.
 lappend ::clock_tap_nets ring_clk
-set ::env(CTS_ARGS) [list -clk_nets $::clock_tap_nets -max_skew $::env(TOP_CLOCK_MAX_SKEW) -repair_clock_nets]
+set ::env(CTS_ARGS) [list -clk_nets $::clock_tap_nets -max_skew $::env(TOP_CLOCK_MAX_SKEW) \
+  -max_sink_slew $::env(TOP_CLOCK_SINK_SLEW) -repair_clock_nets]

@@ -56,6 +56,9 @@ export TOP_CLOCK_DELAY_STEP = 18
 export TOP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export TOP_CLOCK_REPEATER_DISTANCE = 120
 export TOP_CLOCK_MAX_SKEW = 20
+# Slew bound at the register clock pins below the taps, which also bounds each leaf's fanout: the builder aims
+# at four fifths of it at the slow corner. Sign-off's limit is 60 ps at TT, where slews are shorter.
+export TOP_CLOCK_SINK_SLEW = 70
 export TOP_TILE_INSERTION_BUDGET = 330
 export HOLD_SLACK_MARGIN = 5
 
