@@ -23,6 +23,11 @@ if {[dict exists $figures max]} {
   puts [format "clock: tile view gives %.1f to %.1f ps of insertion, balancing to %.1f ps" $earliest $latest $::clock_tile_insertion]
 }
 
+# a group's aim over its tile's registers: what the estimate reads too slow below the south or the north taps
+proc clock_lead {key} {
+  return [expr {[string match north* $key] ? $::env(TOP_CLOCK_NORTH_LEAD) : $::env(TOP_CLOCK_SOUTH_LEAD)}]
+}
+
 proc clock_mean_arrival {instances} {
   set total 0.0
   foreach name $instances {
@@ -42,7 +47,8 @@ for {set round 1} {$round <= 4} {incr round} {
   set added 0
   dict for {key tap} $::clock_taps {
     lassign $tap lane name registers input
-    set target [expr {[get_property [get_pins [dict get $::clock_tile_pins $lane]] arrival_max_rise] + $::clock_tile_insertion}]
+    set target [expr {[get_property [get_pins [dict get $::clock_tile_pins $lane]] arrival_max_rise] + $::clock_tile_insertion \
+      + [clock_lead $key]}]
     set mean [clock_mean_arrival $registers]
     if {$round == 1} {
       set count [expr {int(floor(($target - $mean) / 2.0 / $::env(TOP_CLOCK_DELAY_STEP)))}]
@@ -74,7 +80,10 @@ for {set round 1} {$round <= 4} {incr round} {
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed by the net in front of the leaf that clocks
 # the nearest register of its controller: the SRAM is then clocked one buffer down from there, as those
 # registers are, and its pin and the wire across the escape gap load no register leaf. Hung on that leaf itself,
-# they raised the slew at its registers over the limit.
+# they raised the slew at its registers over the limit. The upper SRAM of a stack has no row beside its pin, so
+# its buffer stands in the south strip and drives up to 75 um of wire: a BUFx4 there took 65 ps and gave the SRAM
+# a slew of 115 ps at SS, and the SRAMs of lanes 5 and 7 then came 30 to 50 ps after every register. The buffer
+# takes the strong cell of its own setting.
 set dbu [$block getDefUnits]
 foreach entry $::clock_sram_pins {
   lassign $entry lane sram
@@ -101,7 +110,7 @@ foreach entry $::clock_sram_pins {
       set feed [[[$pin getInst] findITerm A] getNet]
     }
   }
-  set output [clock_buffer "clock_sram$lane" $::clock_tap_master [expr {double($pin_x) / $dbu - 2.0}] \
+  set output [clock_buffer "clock_sram$lane" [[ord::get_db] findMaster $::env(TOP_CLOCK_SRAM_CELL)] [expr {double($pin_x) / $dbu - 2.0}] \
     [expr {double($pin_y) / $dbu}] $feed]
   $sram_pin connect $output
   set_dont_touch "clock_sram$lane"
@@ -112,7 +121,8 @@ detailed_placement
 estimate_parasitics -placement
 dict for {key tap} $::clock_groups {
   lassign $tap lane name registers
-  set target [expr {[get_property [get_pins [dict get $::clock_tile_pins $lane]] arrival_max_rise] + $::clock_tile_insertion}]
+  set target [expr {[get_property [get_pins [dict get $::clock_tile_pins $lane]] arrival_max_rise] + $::clock_tile_insertion \
+    + [clock_lead $key]}]
   set arrivals [lmap register $registers { get_property [get_pins "$register/CLK"] arrival_max_rise }]
   puts [format "clock: tap %-12s target %6.1f ps, registers %6.1f to %6.1f ps" $key $target \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]

@@ -56,6 +56,15 @@ export TOP_CLOCK_DELAY_STEP = 18
 export TOP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export TOP_CLOCK_REPEATER_DISTANCE = 120
 export TOP_CLOCK_MAX_SKEW = 20
+# The placement estimate reads the top's clock below the taps slower than extraction does. Against the tile's
+# registers, flat timing of the extracted top and tiles at SS (own clock tree check on the sign-off layout of
+# commit 0e9df14) put the south taps' registers 26 to 34 ps earlier than the balance's estimate had them, and
+# the output feeders' registers behind the north spurs 49 to 55 ps earlier, in every lane. The balance aims
+# each group that much later than the tile's registers.
+export TOP_CLOCK_SOUTH_LEAD = 28
+export TOP_CLOCK_NORTH_LEAD = 50
+# an SRAM's clock buffer drives a wire of up to 75 um into the SRAM's clock pin
+export TOP_CLOCK_SRAM_CELL = BUFx16f_ASAP7_75t_L
 # Slew bound at the register clock pins below the taps, which also bounds each leaf's fanout: the builder aims
 # at four fifths of it at the slow corner. Sign-off's limit is 60 ps at TT, where slews are shorter.
 export TOP_CLOCK_SINK_SLEW = 70
