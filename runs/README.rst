@@ -9,7 +9,10 @@ The records tile-01 to tile-03, top-04 and top-05 hold their figures in their ow
 
 Corrections to two commit messages: the message of ``2187b1c`` says the path "had been -20 ps before placement
 repair"; that figure came from an earlier run. The message of ``6d275cf`` gives +34.2 ps as the low-margin flags'
-slack before the change; the run read +45.7 ps.
+slack before the change; the run read +45.7 ps. The message of ``a93f538`` gives the estimate's gaps as 26 to 34 ps
+(south taps) and 49 to 55 ps (north spurs), as does the comment in flow/dfe_top/config.mk; over all eight lanes
+they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 303 sinks was not reproduced
+(record top-07).
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +71,19 @@ slack before the change; the run read +45.7 ps.
      - 196 tracks, 152 edges
      - 0
      - 6,318 (top cells)
+   * - `top-07-signed-off.rst`_
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +44.6
+     - 0
+     - +6.9 (FF)
+     - 233 tracks, 182 edges
+     - 0
+     - 6,487 (top cells)
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
 .. _03-top-placement.rst: 03-top-placement.rst
 .. _tile-04-signed-off.rst: tile-04-signed-off.rst
 .. _top-06-full-signoff.rst: top-06-full-signoff.rst
+.. _top-07-signed-off.rst: top-07-signed-off.rst

@@ -23,16 +23,16 @@ dfe_top,bench_latency_cycles,13
 dfe_top,bench_throughput_permille,1000
 dfe_top,bench_workload_from_ns,103
 dfe_top,bench_workload_to_ns,1357
-dfe_top,cell_area_um2,6318.3
+dfe_top,cell_area_um2,6486.69
 dfe_top,core_area_um2,196175
 dfe_top,die_area_um2,196182
 dfe_top,excepted_endpoints,6956
 dfe_top,exceptions,18
-dfe_top,hold_slack_ns,0.005043
+dfe_top,hold_slack_ns,0.006919
 dfe_top,max_delays_ns,1.5035
 dfe_top,period_ns,0.9035
-dfe_top,power_mw,57.7631
-dfe_top,setup_slack_ns,0.058971
+dfe_top,power_mw,474.412
+dfe_top,setup_slack_ns,0.044588
 dfe_top,synth_cells,26198
 dfe_top,timed_endpoints,51318
-dfe_top,wire_length_um,301664
+dfe_top,wire_length_um,302874
