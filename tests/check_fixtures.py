@@ -565,6 +565,27 @@ FIXTURES['scan_broken_tile.v'] = '''module dfe_tile (cfg_load, core_clk, hist_va
 endmodule
 '''
 
+# Activity of the balanced top's data input, under the harness's own top instance as the power bench writes it:
+# read under the scope without that instance, it annotates no pin.
+FIXTURES['power_activity.saif'] = '''(SAIFILE
+(SAIFVERSION "2.0")
+(DIRECTION "backward")
+(PROGRAM_NAME "check_fixtures.py")
+(DIVIDER / )
+(TIMESCALE 1ps)
+(DURATION 1000)
+ (INSTANCE bench
+  (INSTANCE dfe_tb
+   (INSTANCE dut
+    (NET
+     (d (T0 500) (T1 500) (TZ 0) (TX 0) (TB 0) (TC 4) (IG 0))
+    )
+   )
+  )
+ )
+)
+'''
+
 
 if len(sys.argv) != 2:
     sys.exit("usage: check_fixtures.py FOLDER")

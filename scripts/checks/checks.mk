@@ -117,6 +117,8 @@ POWER_TILE_NETLIST ?= $(if $(POWER_ROUTED),$(CHECKS_TILE_SIGNOFF)/layout/final.v
 POWER_TOP_SPEF ?= $(if $(POWER_ROUTED),$(CHECKS_TOP_SIGNOFF)/parasitics/TT.spef)
 POWER_TILE_SPEF ?= $(if $(POWER_ROUTED),$(CHECKS_TILE_SIGNOFF)/parasitics/TT.spef)
 POWER_BENCH := $(POWER_BUILD)/obj/Vbench
+# the device in the activity file, below the harness's own top instance
+POWER_SCOPE := bench/dfe_tb/dut
 
 $(POWER_BUILD)/top.v: $(POWER_TOP_NETLIST)
 	$(call simulation_netlist,$<,$@)
@@ -142,7 +144,7 @@ run_power = $(POWER_BENCH) +test=$(1) +vectors=$(BUILD)/vectors +verilator+rand+
 	  +power_from_ns=$$from +power_to_ns=$$to > $(2).trace.log 2>&1 || { tail -3 $(2).trace.log; exit 1; }; \
 	CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=$(MODE_SDC_func) CHECK_TOP_NETLIST=$(POWER_TOP_NETLIST) \
 	  CHECK_TILE_NETLIST=$(POWER_TILE_NETLIST) CHECK_TOP_SPEF=$(POWER_TOP_SPEF) CHECK_TILE_SPEF=$(POWER_TILE_SPEF) \
-	  CHECK_ACTIVITY=$(2).saif CHECK_ACTIVITY_SCOPE=dfe_tb/dut CHECK_RUN=$(1) CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) \
+	  CHECK_ACTIVITY=$(2).saif CHECK_ACTIVITY_SCOPE=$(POWER_SCOPE) CHECK_RUN=$(1) CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) \
 	  FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl > $(2).power.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(2).power.log; exit 1; }
 
@@ -196,6 +198,8 @@ check-flat-timing: $(SEQ_COPIES)
 FIXTURES := $(CHECKS_BUILD)/fixtures
 SKEWED_LEVELS := CHECK_TOP_NETLIST=$(FIXTURES)/clock_top_skewed.v CHECK_TILE_NETLIST=$(FIXTURES)/clock_tile.v \
 	CHECK_TOP_SPEF=$(FIXTURES)/clock_top_skewed.spef CHECK_TILE_SPEF=$(FIXTURES)/clock_tile.spef
+BALANCED_LEVELS := CHECK_TOP_NETLIST=$(FIXTURES)/clock_top_balanced.v CHECK_TILE_NETLIST=$(FIXTURES)/clock_tile.v \
+	CHECK_TOP_SPEF=$(FIXTURES)/clock_top_balanced.spef CHECK_TILE_SPEF=$(FIXTURES)/clock_tile.spef
 must_refuse = mkdir -p $(CHECKS_BUILD)/bad; ! ( $(1) ) > $(CHECKS_BUILD)/bad/$(2).log 2>&1 \
 	&& grep '^FIGURE' $(CHECKS_BUILD)/bad/$(2).log | sed 's/$$/ (refused as it must be)/'
 
@@ -212,5 +216,8 @@ check-bad-inputs: $(SEQ_COPIES)
 	$(call must_refuse,$(call scan_flush,$(CHECKS_BUILD)/bad/scan,4,tests/scan/scan_dut_tile.sv,$(CHECKS_BUILD)/bad/scan/netlist.v,12),scan)
 	$(call must_refuse,python3 scripts/checks/power_ratio.py --limit $(POWER_LIMIT_PCT) $(FIXTURES)/power_full_load.log \
 	  $(FIXTURES)/power_idle_high.log,power)
+	$(call must_refuse,CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=tests/cases/clock_fixture.sdc $(BALANCED_LEVELS) \
+	  CHECK_ACTIVITY=$(FIXTURES)/power_activity.saif CHECK_ACTIVITY_SCOPE=dfe_tb/dut CHECK_RUN=fixture \
+	  CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl,power-scope)
 	$(call must_refuse,$(call flat_session,clock_tree,SS,func,tests/cases/clock_fixture.sdc,$(SKEWED_LEVELS),$(CHECKS_BUILD)/bad/clock/SS),clock)
 	$(call must_refuse,$(call flat_session,flat_timing,FF,func,tests/cases/clock_fixture.sdc,$(SKEWED_LEVELS),$(CHECKS_BUILD)/bad/flat/FF),flat)

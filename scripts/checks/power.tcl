@@ -11,6 +11,20 @@ if {[file extension $activity] eq ".saif"} {
 with_output_to_variable annotation {report_activity_annotation}
 puts $annotation
 
+# An activity file whose scope matches nothing leaves every pin at the default activity, and the power would
+# then be a guess: no pin annotated from the file, or a report without its count of unannotated pins, fails.
+if {![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
+  puts "FAIL: the activity annotation report has no count of unannotated pins"
+  exit 1
+}
+set annotated [expr {[regexp -line {^(?:saif|vcd)\s+(\d+)} $annotation -> count] ? $count : 0}]
+puts [format "FIGURE activity_annotated_pins_%s %d" $::env(CHECK_RUN) $annotated]
+puts [format "FIGURE activity_unannotated_pins_%s %d" $::env(CHECK_RUN) $unannotated]
+if {$annotated == 0} {
+  puts "FAIL: no pin took its activity from $activity under the scope $::env(CHECK_ACTIVITY_SCOPE)"
+  exit 1
+}
+
 # standard cells are every group but macros and pads
 with_output_to_variable report {report_power -digits 6}
 puts $report
