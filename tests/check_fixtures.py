@@ -565,8 +565,8 @@ FIXTURES['scan_broken_tile.v'] = '''module dfe_tile (cfg_load, core_clk, hist_va
 endmodule
 '''
 
-# Activity of the balanced top's data input, under the harness's own top instance as the power bench writes it:
-# read under the scope without that instance, it annotates no pin.
+# Activity of the balanced top's data input alone, under the harness's own top instance as the power bench writes
+# it: read under the scope without that instance it annotates no pin, and under the right scope one pin of 31.
 FIXTURES['power_activity.saif'] = '''(SAIFILE
 (SAIFVERSION "2.0")
 (DIRECTION "backward")

@@ -219,5 +219,8 @@ check-bad-inputs: $(SEQ_COPIES)
 	$(call must_refuse,CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=tests/cases/clock_fixture.sdc $(BALANCED_LEVELS) \
 	  CHECK_ACTIVITY=$(FIXTURES)/power_activity.saif CHECK_ACTIVITY_SCOPE=dfe_tb/dut CHECK_RUN=fixture \
 	  CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl,power-scope)
+	$(call must_refuse,CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=tests/cases/clock_fixture.sdc $(BALANCED_LEVELS) \
+	  CHECK_ACTIVITY=$(FIXTURES)/power_activity.saif CHECK_ACTIVITY_SCOPE=$(POWER_SCOPE) CHECK_RUN=fixture \
+	  CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl,power-share)
 	$(call must_refuse,$(call flat_session,clock_tree,SS,func,tests/cases/clock_fixture.sdc,$(SKEWED_LEVELS),$(CHECKS_BUILD)/bad/clock/SS),clock)
 	$(call must_refuse,$(call flat_session,flat_timing,FF,func,tests/cases/clock_fixture.sdc,$(SKEWED_LEVELS),$(CHECKS_BUILD)/bad/flat/FF),flat)

@@ -24,6 +24,14 @@ if {$annotated == 0} {
   puts "FAIL: no pin took its activity from $activity under the scope $::env(CHECK_ACTIVITY_SCOPE)"
   exit 1
 }
+# A file that misses a block's insides (as a simulator that builds the tile as a block of its own may write it)
+# leaves that block at the default activity: under 90% of pins annotated, the power is no measure of the run.
+set annotated_pct [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+puts [format "FIGURE activity_annotated_pct_%s %.1f" $::env(CHECK_RUN) $annotated_pct]
+if {$annotated_pct < 90.0} {
+  puts [format "FAIL: only %.1f%% of pins took their activity from %s (at least 90%%)" $annotated_pct $activity]
+  exit 1
+}
 
 # standard cells are every group but macros and pads
 with_output_to_variable report {report_power -digits 6}
