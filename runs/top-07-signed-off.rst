@@ -73,3 +73,22 @@ rest on the SRAM's typical-only model and are estimates. Line and branch coverag
 Open: global route still ends with overflow before detailed routing, in the south strip at lane 6's feeders
 (x 700 to 745 um, cells 87% of the strip's area there, 105 port pins) and at lane 4's SRAM; the router clears it.
 The two offsets are measured on this design and stand only while the top's tree and floorplan stay as they are.
+
+Own checks on the signed-off layouts
+------------------------------------
+
+Each level's final netlist and extracted parasitics from its sign-off run; the checks ran after the run ended,
+since with the sign-off run beside them the flat sessions were twice stopped for want of memory and gave no
+figure.
+
+- Clock tree, flat over every register and SRAM of the block: insertion 541.8 ps at SS and 347.8 ps at FF
+  (limit 595), skew 70.5 ps at SS and 64.2 ps at FF (limit 100): pass.
+- Flat timing, func mode: setup +21.7 ps at SS, hold +24.2 ps at SS and +6.5 ps at FF: pass. Shift mode at SS:
+  setup +188.0 ps, hold +24.2 ps: pass. Shift mode at FF had not finished when this record landed: no figure.
+- Scan shift on netlists written from both layouts: 36 of 36 chains intact, 100,926 flops flushed (the tile
+  alone 4 of 4, 11,441): pass.
+- SLVT share: tile 17.8%, top 0%. Starting utilization 58.0%, plain channels 4.336 um, bit-slice 9,796 of 9,796:
+  pass. Four-state reset: no control output unknown.
+- Power ratio: not measured. The check read its activity under the wrong scope (0 of 3,066,069 pins annotated,
+  and it did not fail: fixed in ``c04f331``); under the right scope 157,301 pins (5.1%) were annotated, because
+  the activity file holds each tile instance empty. The check now fails under 90% annotated (``00ef96c``).
