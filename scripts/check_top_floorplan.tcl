@@ -101,6 +101,9 @@ for {set k 0} {$k < 8} {incr k} {
   if {[um [$box xMin]] < $west || [um [$box xMax]] > $east} {
     fail "SRAM $k lies outside the macro channel after tile [expr {2 * ($k / 2)}]"
   }
+  if {[um [$box yMin]] < $tile_bottom - 0.001} {
+    fail [format "SRAM %d reaches down into the south strip, to %.3f um" $k [um [$box yMin]]]
+  }
   set escape [expr {[um [$box xMin]] - $west}]
   if {$escape < $sram_escape_least - 0.001} {
     fail [format "SRAM %d leaves an escape gap of %.3f um, under %.1f" $k $escape $sram_escape_least]
@@ -119,7 +122,7 @@ for {set k 0} {$k < 8} {incr k} {
 set keepouts {}
 foreach channel $channels {
   lassign $channel west east kind
-  set bottom [expr {$kind eq "macro" ? 0 : $tile_bottom}]
+  set bottom $tile_bottom
   lappend keepouts [list $west $bottom $east $tile_top]
   set covered 0
   foreach blockage [$block getBlockages] {

@@ -80,8 +80,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed by the net in front of the leaf that clocks
 # the nearest register of its controller: the SRAM is then clocked one buffer down from there, as those
 # registers are, and its pin and the wire across the escape gap load no register leaf. Hung on that leaf itself,
-# they raised the slew at its registers over the limit. The upper SRAM of a stack has no row beside its pin, so
-# its buffer stands in the south strip and drives up to 75 um of wire: a BUFx4 there took 65 ps and gave the SRAM
+# they raised the slew at its registers over the limit. No SRAM has a row beside its clock pin, at its north end, so
+# its buffer stands in the south strip and drives up to 85 um of wire: a BUFx4 there took 65 ps and gave the SRAM
 # a slew of 115 ps at SS, and the SRAMs of lanes 5 and 7 then came 30 to 50 ps after every register. The buffer
 # takes the strong cell of its own setting.
 set dbu [$block getDefUnits]

@@ -63,7 +63,7 @@ export TOP_CLOCK_MAX_SKEW = 20
 # each group that much later than the tile's registers.
 export TOP_CLOCK_SOUTH_LEAD = 28
 export TOP_CLOCK_NORTH_LEAD = 50
-# an SRAM's clock buffer drives a wire of up to 75 um into the SRAM's clock pin
+# an SRAM's clock buffer drives a wire of up to 85 um into the SRAM's clock pin
 export TOP_CLOCK_SRAM_CELL = BUFx16f_ASAP7_75t_L
 # Slew bound at the register clock pins below the taps, which also bounds each leaf's fanout: the builder aims
 # at four fifths of it at the slow corner. Sign-off's limit is 60 ps at TT, where slews are shorter.

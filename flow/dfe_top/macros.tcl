@@ -24,16 +24,19 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # SRAMs stacked in the macro channel after their lane pair, pins facing west across the escape gap. The stack
-# starts at the south edge, so that every SRAM pin lies nearer the south strip, where its controller is, than
-# the north strip.
+# starts at the tile row's south edge, beside the tiles, so that the south strip stays whole under the channel.
+# An SRAM standing in the strip blocks M1 to M4 across its full height, and the nets of the controllers on either
+# side then crowd onto M6 there: the global route overflowed at lanes 4 and 6, where placement had split a
+# controller across the SRAM.
 set sram_gap 1.056
+set sram_bottom [expr {ceil($tile_y / 0.048) * 0.048}]
 for {set k 0} {$k < 8} {incr k} {
   set pair [expr {$k / 2}]
   lassign [lindex $channels [expr {2 * $pair}]] west east
   set x [expr {ceil(($west + $sram_escape) / 0.048) * 0.048}]
-  set y 0
+  set y $sram_bottom
   if {$k % 2 == 1} {
-    set y [expr {ceil(($sram_height + $sram_gap) / 0.048) * 0.048}]
+    set y [expr {$sram_bottom + ceil(($sram_height + $sram_gap) / 0.048) * 0.048}]
   }
   set inst [dict get $srams $k]
   $inst setOrient R0
@@ -41,12 +44,10 @@ for {set k 0} {$k < 8} {incr k} {
   $inst setPlacementStatus FIRM
 }
 
-# keep-outs over every channel, the full height of the tile row, and for macro channels down through the south
-# strip, where the lower SRAM and its escape gap stand
+# keep-outs over every channel, the full height of the tile row
 foreach channel $channels {
   lassign $channel west east kind
-  set bottom [expr {$kind eq "macro" ? 0 : $tile_y}]
-  odb::dbBlockage_create $block [ord::microns_to_dbu $west] [ord::microns_to_dbu $bottom] \
+  odb::dbBlockage_create $block [ord::microns_to_dbu $west] [ord::microns_to_dbu $tile_y] \
     [ord::microns_to_dbu $east] [ord::microns_to_dbu [expr {$tile_y + $tile_height}]]
 }
 
