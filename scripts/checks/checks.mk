@@ -157,6 +157,8 @@ check-power-ratio: $(POWER_BENCH) $(SEQ_COPIES)
 
 # The clock tree and flat timing read each level's netlist and extracted parasitics from its sign-off run.
 CHECKS_TIMER ?= sta -no_splash -exit
+# flat sessions of 750,000 instances, in the router's timer where the tools name one
+FLAT_TIMER ?= $(CHECKS_TIMER)
 CHECKS_SEQ_LIBRARIES := $(CHECKS_BUILD)/liberty
 INSERTION_LIMIT_PS := 595
 SKEW_LIMIT_PS := 100
@@ -171,7 +173,7 @@ $(CHECKS_SEQ_LIBRARIES)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 # flat session: script, corner, mode, constraints, netlists and parasitics, report
 flat_session = mkdir -p $(dir $(6)); CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_SDC=$(4) $(5) CHECK_REPORT=$(6).txt \
 	CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) CHECK_INSERTION_PS=$(INSERTION_LIMIT_PS) CHECK_SKEW_PS=$(SKEW_LIMIT_PS) \
-	FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/$(1).tcl > $(6).log 2>&1; status=$$?; \
+	FLOW_HOME=$(FLOW_HOME) $(FLAT_TIMER) scripts/checks/$(1).tcl > $(6).log 2>&1; status=$$?; \
 	grep -E '^(FIGURE|FAIL|pass|flat)' $(6).log; [ $$status -eq 0 ] && grep -q '^pass' $(6).log
 
 # each level's netlist and parasitics; the corner is the shell's
