@@ -250,7 +250,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
   place_near $inst $reestimator_first [expr {$reestimator_first + $reestimator_rows - 1}] 0 $row_sites
 }
 
-# datapath registers in their column, one a row, from south to north by stage and within a stage by the first placement
+# datapath registers in their column, from south to north by stage and within a stage by the first placement
 set column_registers 0
 for {set n 0} {$n < $::env(TILE_COLUMNS)} {incr n} {
   if {![info exists column($n)]} {
@@ -287,18 +287,22 @@ for {set n 0} {$n < $::env(TILE_COLUMNS)} {incr n} {
   if {$count > $room} {
     error "column $n holds $count registers in $room rows"
   }
-  set previous -1
+  # Where the first placement disagrees with the stage order, each register goes just above the one before
+  # it. One a row, the late stages of the middle columns then filled every row under the outputs for up to
+  # 50 um, and the logic placed around them overflowed the routes, so registers keep a pitch of rows.
+  set pitch [expr {max(1, min($::env(TILE_COLUMN_ROW_PITCH), ($room - 1) / max(1, $count - 1)))}]
+  set previous [expr {-$pitch}]
   set k 0
   foreach inst $insts {
     set home [centre_row $inst]
-    set index [expr {$previous + 1}]
+    set index [expr {$previous + $pitch}]
     while {$index < $room - 1 && [lindex $free $index 0] < $home} {
       incr index
     }
-    if {$index > $previous + 1 && abs([lindex $free [expr {$index - 1}] 0] - $home) <= abs([lindex $free $index 0] - $home)} {
+    if {$index > $previous + $pitch && abs([lindex $free [expr {$index - 1}] 0] - $home) <= abs([lindex $free $index 0] - $home)} {
       incr index -1
     }
-    set index [expr {min($index, $room - ($count - $k))}]
+    set index [expr {min($index, $room - 1 - ($count - 1 - $k) * $pitch)}]
     lassign [lindex $free $index] row x
     put $inst $row $x
     set previous $index

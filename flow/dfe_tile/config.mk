@@ -39,6 +39,9 @@ export TILE_SOUTH_REGISTERS ?= u_config.* u_sampler.*
 export TILE_REESTIMATOR_REGISTERS ?= u_reestimation.g_reestimator*
 export TILE_SOUTH_BAND_ROW = 8
 export TILE_REESTIMATOR_BAND_ROWS_FROM_TOP = 16
+# A datapath register sits at least this many rows above the one before it in its column, where the column
+# has the rows, so that the late stages can't fill every row under the outputs.
+export TILE_COLUMN_ROW_PITCH = 2
 export TILE_SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
