@@ -45,6 +45,10 @@ early-tile: tile-place
 early-top: top-synth
 	signoff run signoff/dfe_top.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-top-early
 
+# Whole sign-off runs renew the figures in runs/signoff.csv. A release run compares with them instead, so it
+# follows a recording run: make signoff SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?= --record
+
 # Every level from a clean checkout to GDS, the whole sign-off of each level and every own check. Each item
 # runs even when one before it fails, and the last line counts them. The top reads the routed tile's views,
 # so they are not rebuilt from the placed tile.

@@ -135,4 +135,4 @@ tile-signoff-timing: tile-gds
 	signoff run signoff/dfe_tile.toml -j 8 --only $(TILE_SIGNOFF_TIMING) --out build/signoff/tile-timing
 
 tile-signoff: tile-gds tile-views-final
-	signoff run signoff/dfe_tile.toml -j 8 --record --out build/signoff/tile-full
+	signoff run signoff/dfe_tile.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/tile-full

@@ -98,4 +98,4 @@ top-signoff-timing:
 	signoff run signoff/dfe_top.toml -j 4 --only $(TOP_SIGNOFF_TIMING) --out build/signoff/top-timing
 
 top-signoff: $(TOP_BUILD)/final.done
-	signoff run signoff/dfe_top.toml -j 8 --record --out build/signoff/top-full
+	signoff run signoff/dfe_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/top-full
