@@ -391,22 +391,64 @@ Implementation plan
 Sizes
 ~~~~~
 
-==========  ==============  ===============  ==================================================================
-level       planned cells   locked ceiling   basis
-==========  ==============  ===============  ==================================================================
-dfe_tile    72,000          54,000           first synthesis at four re-estimators; the customer's estimate
-                                             was 27,000 and the plan's own 40,000 to 48,000
-dfe_top     26,000          32,000           9,400 flops, mostly feeders, their output inverters, ring nodes
-                                             and controllers, before port and hold buffers
-==========  ==============  ===============  ==================================================================
+The requirements estimate about 27,000 cells a tile and 16,000 at the top. The design is about 2.7 and 1.6 times
+that. The planned sizes below are the synthesized counts of the frozen RTL at four re-estimators, and the locked
+ceilings stand as written.
+
+==========  ==========  ==============  ===============
+level       estimate    planned cells   locked ceiling
+==========  ==========  ==============  ===============
+dfe_tile    27,000      72,700          54,000
+dfe_top     16,000      26,200          32,000
+==========  ==========  ==============  ===============
 
 The size check allows 1.5 times the locked figure, 81,000 cells in the tile. The first synthesis gave about
 75,000 tile cells at six re-estimators and about 1,400 cells for each re-estimator, so ``REESTIMATORS`` is 4,
-the value within 4 to 10 nearest 27,000 cells. Every ASAP7 scan flop has only an inverted output, so each
-register whose value is used in true polarity costs an inverter: about 11,400 registers and 13,400 inverters
-in the tile. The per-symbol arithmetic (twelve slicer compares, four saturated distances, two minima, two
-weight multiplies with rounding shifts, and the decide muxes) comes to about 1,000 logic cells a symbol, twice
-the plan's count.
+the value within 4 to 10 nearest 27,000 cells.
+
+Cells by unit were counted by ``scripts/unit_cells.py`` on the synthesized netlists of the frozen RTL, giving each
+logic cell to the unit of the nearest register that it feeds, or to the block or macro input that it drives.
+
+==================================  =======  =====  ==========================
+tile unit                           cells    flops  per symbol or instance
+==================================  =======  =====  ==========================
+branch distances (S6)               24,923   2,707  519 a symbol
+LLR (S7)                            12,919   2,203  269 a symbol
+re-estimators, four                 7,028    356    1,757 each
+re-estimation, rest                 4,489    1,317
+resolve prefix (S2, S3)             6,610    1,608  138 a symbol
+decide (S5)                         6,481    1,172  135 a symbol
+slicer (S1)                         6,095    808    127 a symbol
+configuration copies                2,675    792
+sampler                             569      29
+seam                                521      104
+input registers                     336      336    7 a symbol
+clock gates and other               48       13
+total                               72,694   11,445
+==================================  =======  =====  ==========================
+
+The per-symbol arithmetic (twelve slicer compares, four saturated distances, two minima, two weight multiplies
+with rounding shifts, and the decide muxes) comes to about 1,190 cells a symbol. Every ASAP7 scan flop has only
+an inverted output, so each register whose value is used in true polarity costs an inverter, and the tile's
+11,445 registers bring about 13,400 inverters. These two causes account for the distance from the estimate.
+
+==================================  =======  =====
+top unit                            cells    flops
+==================================  =======  =====
+ring nodes, eight                   6,060    1,712
+lane controllers, eight             4,276    1,200
+inverters into the tiles' inputs    3,305    0
+inverters into the output ports     3,134    0
+output feeders                      3,096    3,088
+input feeders                       2,712    2,704
+histogram controllers, eight        2,564    696
+logic into the SRAMs                1,010    0
+reset synchronizers                 40       14
+total                               26,197   9,414
+==================================  =======  =====
+
+The feeders alone hold 5,760 registers, one for each bit in and out, and each needs an inverter for its
+polarity, which is 11,500 cells before any control logic.
 
 Floorplan
 ~~~~~~~~~
@@ -429,13 +471,15 @@ region              contents
 south strip, 14 um  input feeders under each tile, ring nodes, shadow and core-side configuration,
                     histogram controllers, reset synchronizers, clock trunk
 tile row            tiles 0 to 7
-macro channels      between tiles 0/1, 2/3, 4/5 and 6/7, two SRAMs stacked, R0, pins facing west,
-                    about 16 um wide with a 5 um escape gap
+macro channels      between tiles 0/1, 2/3, 4/5 and 6/7, two SRAMs stacked from the tile row's south
+                    edge, R0, pins facing west, about 16 um wide with a 5 um escape gap
 plain channels      between tiles 1/2, 3/4 and 5/6, 4 um wide (limit 10 um), with a placement blockage
 north strip, 8 um   output feeders over each tile
 ==================  ==================================================================================
 
-Macro channels carry a placement blockage, because rows shorter than 14 um get no tap cells.
+Macro channels carry a placement blockage, because rows shorter than 14 um get no tap cells. The SRAMs stand
+beside the tiles and not in the south strip: an SRAM there blocks M1 to M4 over the strip's whole height, and
+every net between the controllers on its two sides then has only M6 to cross it.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
