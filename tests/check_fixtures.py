@@ -513,12 +513,38 @@ q O
 *END
 '''
 
+# Power reports of the block, a tile (the mean of eight) and the top alone. The high idle run is 25% of full load;
+# the low one is 10%, and against a full-load report without the tile and top figures it must still be refused.
 FIXTURES['power_full_load.log'] = '''note: no parasitics, and the clock tree is ideal
 FIGURE power_cells_mw_workload 120.0000
+FIGURE power_clock_mw_workload 40.0000
+FIGURE power_tile_cells_mw_workload 12.0000
+FIGURE power_tile_clock_mw_workload 4.0000
+FIGURE power_top_cells_mw_workload 24.0000
+FIGURE power_top_clock_mw_workload 8.0000
 '''
 
 FIXTURES['power_idle_high.log'] = '''note: no parasitics, and the clock tree is ideal
 FIGURE power_cells_mw_idle 30.0000
+FIGURE power_clock_mw_idle 20.0000
+FIGURE power_tile_cells_mw_idle 2.5000
+FIGURE power_tile_clock_mw_idle 1.5000
+FIGURE power_top_cells_mw_idle 10.0000
+FIGURE power_top_clock_mw_idle 8.0000
+'''
+
+FIXTURES['power_idle_low.log'] = '''note: no parasitics, and the clock tree is ideal
+FIGURE power_cells_mw_idle 12.0000
+FIGURE power_clock_mw_idle 8.0000
+FIGURE power_tile_cells_mw_idle 1.0000
+FIGURE power_tile_clock_mw_idle 0.6000
+FIGURE power_top_cells_mw_idle 4.0000
+FIGURE power_top_clock_mw_idle 3.2000
+'''
+
+FIXTURES['power_block_only.log'] = '''note: no parasitics, and the clock tree is ideal
+FIGURE power_cells_mw_workload 120.0000
+FIGURE power_clock_mw_workload 40.0000
 '''
 
 FIXTURES['scan_broken_tile.v'] = '''module dfe_tile (cfg_load, core_clk, hist_valid, in_valid, out_valid, rst_n, scan_en, stat_valid, cfg_errshift,

@@ -145,8 +145,8 @@ run_power = $(POWER_BENCH) +test=$(1) +vectors=$(BUILD)/vectors +verilator+rand+
 	CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=$(MODE_SDC_func) CHECK_TOP_NETLIST=$(POWER_TOP_NETLIST) \
 	  CHECK_TILE_NETLIST=$(POWER_TILE_NETLIST) CHECK_TOP_SPEF=$(POWER_TOP_SPEF) CHECK_TILE_SPEF=$(POWER_TILE_SPEF) \
 	  CHECK_ACTIVITY=$(2).saif CHECK_ACTIVITY_SCOPE=$(POWER_SCOPE) CHECK_RUN=$(1) CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) \
-	  FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl > $(2).power.log 2>&1 \
-	  || { grep -E '^(FAIL|Error)' $(2).power.log; exit 1; }
+	  FLOW_HOME=$(FLOW_HOME) $(FLAT_TIMER) scripts/checks/power.tcl > $(2).power.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|FAIL|Error)' $(2).power.log; [ $$status -eq 0 ]
 
 check-power-ratio: $(POWER_BENCH) $(SEQ_COPIES)
 	@test -f $(BUILD)/vectors/workload.meta.hex || { echo "FAIL: no bench vectors under $(BUILD)/vectors"; exit 1; }
@@ -157,7 +157,7 @@ check-power-ratio: $(POWER_BENCH) $(SEQ_COPIES)
 
 # The clock tree and flat timing read each level's netlist and extracted parasitics from its sign-off run.
 CHECKS_TIMER ?= sta -no_splash -exit
-# flat sessions of 750,000 instances, in the router's timer where the tools name one
+# flat sessions of 750,000 instances, power included, in the router's timer where the tools name one
 FLAT_TIMER ?= $(CHECKS_TIMER)
 CHECKS_SEQ_LIBRARIES := $(CHECKS_BUILD)/liberty
 INSERTION_LIMIT_PS := 595
@@ -218,11 +218,13 @@ check-bad-inputs: $(SEQ_COPIES)
 	$(call must_refuse,$(call scan_flush,$(CHECKS_BUILD)/bad/scan,4,tests/scan/scan_dut_tile.sv,$(CHECKS_BUILD)/bad/scan/netlist.v,12),scan)
 	$(call must_refuse,python3 scripts/checks/power_ratio.py --limit $(POWER_LIMIT_PCT) $(FIXTURES)/power_full_load.log \
 	  $(FIXTURES)/power_idle_high.log,power)
+	$(call must_refuse,python3 scripts/checks/power_ratio.py --limit $(POWER_LIMIT_PCT) $(FIXTURES)/power_block_only.log \
+	  $(FIXTURES)/power_idle_low.log,power-levels)
 	$(call must_refuse,CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=tests/cases/clock_fixture.sdc $(BALANCED_LEVELS) \
 	  CHECK_ACTIVITY=$(FIXTURES)/power_activity.saif CHECK_ACTIVITY_SCOPE=dfe_tb/dut CHECK_RUN=fixture \
-	  CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl,power-scope)
+	  CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) FLOW_HOME=$(FLOW_HOME) $(FLAT_TIMER) scripts/checks/power.tcl,power-scope)
 	$(call must_refuse,CHECK_CORNER=TT CHECK_MODE=func CHECK_SDC=tests/cases/clock_fixture.sdc $(BALANCED_LEVELS) \
 	  CHECK_ACTIVITY=$(FIXTURES)/power_activity.saif CHECK_ACTIVITY_SCOPE=$(POWER_SCOPE) CHECK_RUN=fixture \
-	  CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIMER) scripts/checks/power.tcl,power-share)
+	  CHECK_SEQ_LIBRARIES=$(CHECKS_SEQ_LIBRARIES) FLOW_HOME=$(FLOW_HOME) $(FLAT_TIMER) scripts/checks/power.tcl,power-share)
 	$(call must_refuse,$(call flat_session,clock_tree,SS,func,tests/cases/clock_fixture.sdc,$(SKEWED_LEVELS),$(CHECKS_BUILD)/bad/clock/SS),clock)
 	$(call must_refuse,$(call flat_session,flat_timing,FF,func,tests/cases/clock_fixture.sdc,$(SKEWED_LEVELS),$(CHECKS_BUILD)/bad/flat/FF),flat)

@@ -37,10 +37,13 @@ if {$annotated_pct < 90.0} {
 with_output_to_variable report {report_power -digits 6}
 puts $report
 set cells 0.0
+set leakage 0.0
 set groups 0
 foreach group {Sequential Combinational Clock} {
-  if {[regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $report -> total]} {
+  if {[regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $report -> group_leakage total]} {
     set cells [expr {$cells + $total}]
+    set leakage [expr {$leakage + $group_leakage}]
+    set group_total($group) $total
     incr groups
   }
 }
@@ -48,4 +51,89 @@ if {$groups != 3} {
   puts "FAIL: the power report lacks a group of standard cells"
   exit 1
 }
-puts [format "FIGURE power_cells_mw_%s %.4f" $::env(CHECK_RUN) [expr {$cells * 1e3}]]
+set run $::env(CHECK_RUN)
+puts [format "FIGURE power_cells_mw_%s %.4f" $run [expr {$cells * 1e3}]]
+puts [format "FIGURE power_clock_mw_%s %.4f" $run [expr {$group_total(Clock) * 1e3}]]
+puts [format "FIGURE power_leakage_mw_%s %.4f" $run [expr {$leakage * 1e3}]]
+
+# total power of each cell in a list, by full name
+proc instance_power {cells} {
+  with_output_to_variable report [list report_power -instances $cells -digits 6]
+  set power {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+        && [string is double -strict $total] && [string is double -strict $internal]} {
+      dict set power [string map {\\ {}} $name] $total
+    }
+  }
+  return $power
+}
+
+# The Clock group holds the cells whose every output is on a clock network, so the same cells are summed by
+# level. Cells that the group counts but this search misses would shift power from the clock to the logic.
+set clock_cells {}
+foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $outputs] && !(0 in [lmap out $outputs {sta::is_clock $out}])} {
+    lappend clock_cells $cell
+  }
+}
+set clock_power [expr {[llength $clock_cells] ? [instance_power $clock_cells] : {}}]
+if {[dict size $clock_power] != [llength $clock_cells]} {
+  puts "FAIL: the instance power report covers [dict size $clock_power] of [llength $clock_cells] clock network cells"
+  exit 1
+}
+set clock_sum [tcl::mathop::+ 0.0 {*}[dict values $clock_power]]
+if {abs($clock_sum - $group_total(Clock)) > 1e-3 * $group_total(Clock) + 1e-12} {
+  puts [format "FAIL: the %d clock network cells take %.6g W, the Clock group %.6g W" \
+    [llength $clock_cells] $clock_sum $group_total(Clock)]
+  exit 1
+}
+
+# each tile with its clock network apart; the top alone is the block less its tiles
+set tile_power [instance_power $tiles]
+set tile_cells 0.0
+set tile_clock 0.0
+foreach tile $tiles {
+  set name [get_full_name $tile]
+
+  # A timer may report a block instance as one line, or as a line for each of its cells.
+  if {![dict exists $tile_power $name]} {
+    set leaves 0
+    set sum 0.0
+    dict for {cell power} $tile_power {
+      if {[string first "$name/" $cell] == 0} {
+        incr leaves
+        set sum [expr {$sum + $power}]
+      }
+    }
+    set expected [llength [get_cells $name/*]]
+    if {$leaves == 0 || $leaves != $expected} {
+      puts "FAIL: the instance power report has no line for $name, and $leaves of its $expected cells"
+      exit 1
+    }
+    dict set tile_power $name $sum
+  }
+  set clock 0.0
+  dict for {cell power} $clock_power {
+    if {[string first "$name/" $cell] == 0} {
+      set clock [expr {$clock + $power}]
+    }
+  }
+  set total [dict get $tile_power $name]
+  puts [format "tile %s: %.4f mW, clock network %.4f mW" $name [expr {$total * 1e3}] [expr {$clock * 1e3}]]
+  set tile_cells [expr {$tile_cells + $total}]
+  set tile_clock [expr {$tile_clock + $clock}]
+}
+set top_cells [expr {$cells - $tile_cells}]
+set top_clock [expr {$group_total(Clock) - $tile_clock}]
+if {$top_cells < 0 || $top_clock < -1e-12} {
+  puts [format "FAIL: the tiles take %.6g W of %.6g W in standard cells" $tile_cells $cells]
+  exit 1
+}
+set count [llength $tiles]
+puts [format "FIGURE power_tile_cells_mw_%s %.4f" $run [expr {$tile_cells / $count * 1e3}]]
+puts [format "FIGURE power_tile_clock_mw_%s %.4f" $run [expr {$tile_clock / $count * 1e3}]]
+puts [format "FIGURE power_top_cells_mw_%s %.4f" $run [expr {$top_cells * 1e3}]]
+puts [format "FIGURE power_top_clock_mw_%s %.4f" $run [expr {$top_clock * 1e3}]]
+puts "note: the tile figures are the mean of $count tiles"

@@ -33,18 +33,22 @@ int main(int argc, char** argv) {
 
     VerilatedSaifC saif;
     bool written = false;
-    if (!file.empty()) bench->trace(&saif, 99);
 
     // the trace counts time from the window's start, so its duration is the window's
     while (!context->gotFinish()) {
         bench->eval();
         const uint64_t now = context->time();
-        if (!file.empty() && !written && !saif.isOpen() && now >= from) saif.open(file.c_str());
+        // The tile blocks are models of their own, made by the first eval, and trace() takes only the models
+        // that exist when it is called, so it is called just before the file opens.
+        if (!file.empty() && !written && !saif.isOpen() && now >= from) {
+            bench->trace(&saif, 99);
+            saif.open(file.c_str());
+        }
         if (saif.isOpen()) saif.dump(now - from);
         if (!bench->eventsPending()) break;
         const uint64_t next = bench->nextTimeSlot();
         if (saif.isOpen() && next > to) {
-            saif.dump(to - from);
+            if (now < to) saif.dump(to - from);
             saif.close();
             written = true;
         }
