@@ -49,16 +49,18 @@ early-top: top-synth
 # follows a recording run: make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?= --record
 
-# Every level from a clean checkout to GDS, the whole sign-off of each level and every own check. Each item
+# Every level from a clean checkout to GDS, the whole sign-off of each level, every own check, and the hand-off
+# views with their drop-in check. Each item
 # runs even when one before it fails, and the last line counts them. The top reads the routed tile's views,
 # so they are not rebuilt from the placed tile.
 OWN_CHECKS := check-reset-4state check-slvt check-floorplan-figures check-bitslice check-scan-shift \
 	check-power-ratio check-clock-tree check-flat-timing check-bad-inputs
 signoff: vectors
 	@failed=(); \
-	for item in tile-signoff top-gds top-signoff $(OWN_CHECKS); do \
+	for item in tile-signoff top-gds top-signoff $(OWN_CHECKS) handoff check-dropin check-dropin-wrong-view; do \
 	  echo "=== $$item"; \
 	  $(MAKE) -o $(TILE_VIEW_DIR)/dfe_tile_slow.lib $$item || failed+=($$item); \
 	done; \
 	echo "failed: $${failed[*]:-none}"; \
 	[ $${#failed[@]} -eq 0 ]
+-include flow/handoff.mk

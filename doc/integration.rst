@@ -1,0 +1,371 @@
+Indus-DFE integration notes
+===========================
+
+``dfe_top`` is delivered as a hard block: one instance per 800G port, 64 on the chip. The chip takes it as
+GDS, a LEF abstract, Liberty timing views at three corners, a netlist with parasitics, constraints for each
+mode and power figures, all written by ``make handoff`` into ``build/handoff``. The block is placed and timed
+from these views alone and is never opened.
+
+Figures here come from three sources, each named where it is used. The layouts are those of commit
+``a93f538``, whose whole sign-off runs are ``top-full`` and ``tile-full``. The project's own checks ran on
+the same layouts. The views and the drop-in check are from ``make handoff`` and
+``make check-dropin`` on those layouts and sign-off runs. Once the layouts are rebuilt from a clean run, the
+same targets write every view again, and the figures below are to be taken again from their logs (named in
+the section Views).
+
+Outline and placement
+---------------------
+
+==========================  ===============================================================================
+item                        value
+==========================  ===============================================================================
+outline                     840.000 um by 233.550 um, origin at the lower left corner
+orientation                 R0 only
+placement halo              1.0 um on the west and east edges, 0.54 um on the south and north edges
+layers used inside          M1 to M7 for signals, blocked over the whole outline in the abstract
+supply                      M8 and M9 straps, which are the supply pins of the abstract
+==========================  ===============================================================================
+
+Only R0 is allowed. A mirror about the x axis would put the sample pins on the north edge and the soft
+outputs on the south edge, against the data flow of the receive path. A mirror about the y axis would make
+the ring enter on the east edge, which breaks the ring's chaining from block to block.
+
+The halo is the one that the top's own flow keeps around its macros (1.0 um beside them and two rows of
+0.27 um above and below them). The block's shapes reach at most 23 nm past its outline on the metal and
+gate-cut layers, and a pin label of the substrate layer 52 nm (``build/handoff/gds/contents.txt``), so the
+halo also keeps the parent's cells and rails clear of the block's edge shapes, whatever the row parity of
+the parent, since the block's M1 and M2 rails run along its south and north edges.
+
+Pins
+----
+
+Every signal pin is a rectangle on the outline, as the top's pin script placed it from the tile's own pin
+positions. The file ``build/handoff/lef/dfe_top_pins.csv`` lists every pin with its layer, edge and centre.
+
+===========================  ====  =====  =====  ==================================================================
+ports                        pins  edge   layer  position
+===========================  ====  =====  =====  ==================================================================
+``rx_data``, ``rx_valid``    2696  south  M3     under the columns of the tile of their lane
+``scan_in``, ``scan_out``    72    south  M3     tile chains under their tile, top chains at corners and centre
+``core_clk``                 1     south  M3     x = 419.985
+``core_rst_n``               1     south  M3     x = 420.705
+``scan_en``                  1     south  M3     x = 419.265
+``fec_data``, ``fec_valid``  3080  north  M3     over the columns of the tile of their lane
+``fec_reset_done``           1     north  M3     x = 419.985
+``ring_clk``                 1     west   M4     y = 1.020
+``ring_rst_n``               1     west   M4     y = 1.260
+``ring_in_valid``            1     west   M4     y = 1.500
+``ring_in_data``             48    west   M4     bit b at y = 1.740 + 0.24 b
+``ring_out_valid``           1     east   M4     y = 1.020
+``ring_out_reset_done``      1     east   M4     y = 1.260
+``ring_out_data``            48    east   M4     bit b at y = 1.500 + 0.24 b
+===========================  ====  =====  =====  ==================================================================
+
+South and north pins are 0.018 um wide and 0.072 um deep on the M3 track grid (0.036 um pitch). West and east
+pins are 0.024 um high and 0.072 um deep on the M4 tracks (0.048 um pitch). The abstract blocks M1 to M7 over
+the whole outline, and each pin lies under that blockage at the edge, so the parent's router reaches it from
+outside the outline, as the top reaches the tiles.
+
+Supply
+------
+
+The block has one supply, VDD, with its return VSS. The parent connects to the straps on M8 and M9, which are
+the only supply pins of the abstract.
+
+=====  ===========  =====  =========  ================================================  ======
+layer  direction    width  pitch      first straps                                      count
+=====  ===========  =====  =========  ================================================  ======
+M8     horizontal   1.6    21.6 um    VSS at y = 3.2 to 4.8, VDD at y = 6.4 to 8.0       11 each
+M9     vertical     1.6    21.6 um    VSS at x = 7.2 to 8.8, VDD at x = 10.4 to 12.0     39 each
+=====  ===========  =====  =========  ================================================  ======
+
+The specification plans bump sites on a 50 um array for each rail. The static IR-drop limit is 3% per rail,
+split as 0.75% inside a tile and 2.25% on the top's grid. The sign-off runs fed each rail over the whole
+length of every M9 strap of that rail (the sign-off command's own sources), so their figures are the drop below
+M9. Everything that the chip adds, the bumps, the package and the spread along M9 between bumps, must stay
+within the rest of the 3%.
+
+================================  =====  =====  ======================================================
+drop                              VDD    VSS    run
+================================  =====  =====  ======================================================
+inside a tile                     0.45%  0.44%  sign-off ``tile-full``
+inside the block, tiles included  1.74%  1.39%  sign-off ``top-full`` (estimate: 1.0 mW for each SRAM)
+left to the chip                  1.26%  1.61%  3% less the block's own drop
+================================  =====  =====  ======================================================
+
+Clocks
+------
+
+``core_clk`` (903.5 ps) enters at the centre of the south edge and ``ring_clk`` (10 ns, asynchronous to it)
+at the west edge. The block has its own clock tree from each pin to every register, SRAM and tile. The chip's
+spine delivers ``core_clk`` to the pin, and the limits below count from the pin, with the block's own tree
+only. The neighbouring receive blocks on the same spine are held to the same caps, so that the spine can
+feed all of them alike.
+
+The insertion from ``core_clk`` is at most 595 ps to every register and SRAM, and the skew among them at most
+100 ps. The timing views give the nominal insertion to every register and SRAM as their clock-tree arcs, the
+tiles' inner trees included. The own clock tree check gives it flat, with 5% on-chip variation and a BUFx2
+driving the pin.
+
+======  ================================  ================================  ==============================
+corner  ``core_clk`` insertion, nominal   ``ring_clk`` insertion, nominal   ``core_clk`` flat, late, with
+        (views)                           (views)                           OCV (own clock tree check)
+======  ================================  ================================  ==============================
+SS      405.5 to 497.8 ps                 555.9 to 586.3 ps                 541.8 ps, skew 70.5 ps
+TT      305.6 to 381.4 ps                 421.1 to 450.9 ps                 not run
+FF      249.1 to 318.0 ps                 339.3 to 368.9 ps                 347.8 ps, skew 64.2 ps
+======  ================================  ================================  ==============================
+
+The latest ``core_clk`` sink at SS and TT is an SRAM clock pin, so the upper ends there rest on the SRAM's
+typical-only model and are estimates. The insertion cap is ``core_clk``'s. ``ring_clk`` serves the ring
+nodes only, asynchronous to the core clock, and its ports' 4 ns budgets count from its own mean arrival.
+
+The port budgets count from the mean clock arrival at the block's registers, which the delivered constraints
+carry as a table of the mean late and mean early arrival after the clock pin (nominal, at the top's own
+registers):
+
+======  ====================  ====================
+corner  ``core_clk``          ``ring_clk``
+        late / early          late / early
+======  ====================  ====================
+SS      453.4 / 436.2 ps      580.2 / 563.5 ps
+TT      343.9 / 331.3 ps      442.8 / 430.1 ps
+FF      280.8 / 270.8 ps      359.5 / 349.0 ps
+======  ====================  ====================
+
+Resets
+------
+
+Each reset is asynchronous at its port, active low, and enters a two-stage synchronizer of its own domain
+inside the block. Its reset-done output is high in exactly the cycles in which the domain accepts transfers
+(Indus-DFE specification, section Resets).
+
+==============  ========  =======================  ================================================================
+reset           domain    reset-done output        behaviour
+==============  ========  =======================  ================================================================
+``core_rst_n``  core_clk  ``fec_reset_done``       stretched, ends about 50 core cycles after the port rises
+``ring_rst_n``  ring_clk  ``ring_out_reset_done``  released through the ring synchronizer, not stretched
+==============  ========  =======================  ================================================================
+
+The path from each reset port to the first stage of its synchronizer is held within 600 ps inside the block
+and has no hold check. Each can be released independently of the other, and the ring keeps running through
+a core reset.
+
+Scan
+----
+
+Scan is full, with 36 chains and one enable, ``scan_en``. Shift runs both clocks at 100 MHz with ``scan_en``
+high. In functional mode ``scan_en`` must be held low, and the delivered constraints hold it so by case
+analysis. Chain 3 holds the ring-domain registers and is clocked by ``ring_clk``; every other chain is on
+``core_clk``, so no chain mixes clocks. The lengths are those of the stitched layouts (the top's placement
+log and the tile's, commit ``a93f538``). The own scan shift check flushed all 36 chains, 100,926 flops, on
+netlists written from both layouts.
+
+==================================  =====================  =====================================
+chains                              clock                  length
+==================================  =====================  =====================================
+0, 1, 2 (top)                       core_clk               2,305, 2,296 and 3,081 flops
+3 (top)                             ring_clk               1,716 flops
+4k+4 to 4k+7 (tile k, k = 0 to 7)   core_clk               2,860, 2,860, 2,860 and 2,861 flops
+==================================  =====================  =====================================
+
+Ring chaining
+-------------
+
+The control ring runs from block to block: ``ring_out_valid`` and ``ring_out_data`` of one block drive
+``ring_in_valid`` and ``ring_in_data`` of the next, and a frame passes eight nodes in each block, eight ring
+cycles from entry to exit. ``ring_clk`` and ``ring_rst_n`` reach every block from the chip directly and are
+not forwarded. With blocks abutting west to east, each output pin on the east edge sits one pin step
+(0.24 um) below its input on the next block's west edge (``ring_out_valid`` two steps), so each net takes a
+short jog in the channel that the two halos leave. Each output is registered in the block and each input is
+registered on entry, so a ring net between two blocks only has to meet the 4 ns budgets below.
+
+Port budgets
+------------
+
+Budgets are external delays against the mean clock arrival at the block's registers, with the drive and load
+that the block was signed off with.
+
+==========================  ==========================  ==============  ============================
+ports                       functional mode             shift mode      drive or load
+==========================  ==========================  ==============  ============================
+``rx_*``                    input 360 ps, min 0         2 ns            BUFx2_ASAP7_75t_R
+``fec_*``                   output 450 ps, min 0        2 ns            10 fF
+``ring_in_*``               input 4 ns, min 0           4 ns            BUFx2_ASAP7_75t_R
+``ring_out_*``              output 4 ns, min 0          4 ns            5 fF
+``scan_in`` / ``scan_out``  90 ps (chain 3: 1 ns)       2 ns            BUFx2 / 5 fF
+``scan_en``                 held low                    held high       BUFx2_ASAP7_75t_R
+clock and reset ports       see Clocks and Resets       the same        BUFx2_ASAP7_75t_R
+==========================  ==========================  ==============  ============================
+
+Timing holds with 27 ps of setup and 8 ps of hold uncertainty on both clocks. Every crossing between the two
+clocks is inside the block, bounded to one core period and has no hold check. In the functional mode the
+scan ports carry no data and take a tenth of their clock's period, so that the shift mode holds them to their
+real budget.
+
+Views
+-----
+
+Each view is written by a script from the routed layouts and the sign-off runs, one corner per session. Logs
+and the figures of each run are in ``build/handoff/work``.
+
+==========================================  =================================================================
+file in ``build/handoff``                   contents and how it is made
+==========================================  =================================================================
+``gds/dfe_top.gds``                         The top flow's final GDS, which already holds the eight tiles'
+                                            layout. The SRAM has no layout in the kit and stays an empty cell
+                                            of eight placements (a black box that the chip's GDS must fill).
+                                            ``gds/contents.txt`` lists what the file holds.
+``lef/dfe_top.lef``                         Written from the top's final DEF by ``scripts/handoff/abstract.tcl``:
+                                            outline, every signal pin as placed, the M8 and M9 straps as VDD and
+                                            VSS pins, and M1 to M7 blocked over the whole outline. OpenROAD's
+                                            ``write_abstract_lef`` was not used, because it gives the supply pins
+                                            their M1, M2, M5 and M6 shapes too and blocks M8 and M9.
+``lib/dfe_top_{slow,typical,fast}.lib``     SS (0.63 V, 100 C), TT and FF, by OpenROAD's
+                                            ``write_timing_model`` in ``scripts/handoff/liberty.tcl``: the routed
+                                            top's netlist and its extracted parasitics of the sign-off run, the
+                                            tile's views written again from the routed tile as its flow writes
+                                            them, the SRAM's view, and the functional constraints without their
+                                            driving cells and loads and without case analysis, so that the scan
+                                            ports keep their arcs. Clocks are propagated, so every setup, hold
+                                            and clock-to-output arc carries the insertion to its register. The
+                                            clock-tree arcs are then written again with the insertion to every
+                                            register and SRAM, since the writer stops at the tiles' clock pins.
+                                            Each file's comment names what rests on the SRAM's model.
+``netlist/dfe_top.v``                       The final netlists of the sign-off runs, tile first, with
+                                            ``dfe_tile`` as its own module, named as in the parasitics.
+``spef/dfe_{top,tile}_{SS,TT,FF}.spef``     The sign-off runs' extraction of each level at each corner. The kit
+                                            has one set of rules, so the three corners hold the same values.
+``sdc/dfe_top_{func,shift}.sdc``            The block's own constraints of each mode, written again by
+                                            ``scripts/handoff/sdc.tcl`` against the clock pins: clocks,
+                                            budgets, drive and load, case analysis and exceptions, each group
+                                            with the reason from the block's constraints.
+``power/dfe_top_power.txt``                 Power by level and in total, leakage apart, full load and idle, read
+                                            from the power check's logs (``HANDOFF_POWER_LOGS``).
+``MANIFEST``                                A checksum of every file.
+==========================================  =================================================================
+
+The views are nominal: OpenSTA's writer drops the derates, so the 5% on-chip variation inside the block is
+not in the arcs. The parent adds its own derates to its own cells, and the section Drop-in check gives how
+far the block's own flat timing moves with variation at each port. The clock-to-output arcs are the late
+path only, so a parent reads hold at an output as if the early path were as long as the late one.
+
+The delivered constraints read the corner from ``dfe_top_corner`` (or ``SIGNOFF_CORNER``) and take the clock
+pins from ``dfe_top_pin(core_clk)`` and ``dfe_top_pin(ring_clk)``, which a parent sets to its instance's
+pins. Every budget is then an external delay against that pin, moved by the mean arrival in the table of the
+section Clocks. A reset bound, which ignores clock latency, is shortened by the nominal insertion at the
+reset's synchronizer, because the view's arc for it counts from the clock pin:
+
+======  ===================  ===================
+corner  ``core_rst_n``       ``ring_rst_n``
+======  ===================  ===================
+SS      427.2 ps             563.9 ps
+TT      320.8 ps             433.9 ps
+FF      259.1 ps             354.3 ps
+======  ===================  ===================
+
+Power
+-----
+
+The power figures come from the power check's full-load and idle runs, whose logs ``make handoff`` reads
+through the make variable ``HANDOFF_POWER_LOGS`` (full load first). Without them it stops with the name of
+the missing log and writes no figure. The block has one supply, so each figure is the VDD rail's. The SRAMs'
+part rests on their typical-only model and is an estimate. No power check run has landed with these logs yet,
+so no power figure stands here.
+
+Drop-in check
+-------------
+
+``make check-dropin`` builds a parent, ``dropin_parent``, from the abstract and the timing views alone. It has
+one port for each pin of the block, 5.04 um from the pin across the parent's margin, driven and loaded as
+the table of port budgets says, and reads ``sdc/dfe_top_func.sdc`` with the block's clock pins as reference.
+It first holds every pin of the abstract to the edge and layer of the section Pins. It then times the
+parent at SS and FF and compares the worst setup and hold slack at every port with the routed block's own
+flat timing in the functional mode (``scripts/checks/dropin_flat.tcl``, which builds the flat session as the
+flat timing check does), once with the block's derates and once without them.
+
+A view has no on-chip variation, so the parent is compared with the routed block without derates, within a
+bound that the script states for each corner. What the views cannot carry at a port is:
+
+- the budgets count from the mean arrival at the top's own registers, where the flat timing takes the
+  register nearest the mean of every register, the tiles' included,
+- the parent's BUFx2 drives the block's clock pin across its margin, where the flat timing drives the top's
+  clock net,
+- the views are written with ideal edges at the ports, so the first cell behind each port sees no slew,
+- the paths through a tile's ports rest on the tile's own views, whose errors add to the top's,
+- the clock-to-output arcs are the late path only. The kit's Liberty gives each input pin a capacitance
+  range, and early timing takes its low end, so an early path is a few percent shorter than the late one.
+  A parent therefore reads hold at an output optimistic by that much.
+
+On the layouts of ``a93f538`` the largest difference at a port, output hold aside, was 20.3 ps at SS (the
+tiles' scan inputs, hold) and 11.6 ps at FF (the tiles' scan outputs, setup). The bound takes each with a
+quarter added for the rebuilt layouts: 25 ps at SS and 15 ps at FF. Output hold is allowed 4% of the output's
+late clock-to-output delay on top. The longest such delay, 2,052.7 ps at SS and 1,097.4 ps at FF
+(``ring_out_reset_done``, which crosses the die), read 69.1 ps and 44.7 ps optimistic, within 3.4% and 4.1% of
+it, the ordinary difference included.
+
+The variation column of the results gives how far the block's own derates move each port. The parent must
+cover it with its own margin at the block's ports, since the views cannot: at SS up to 97.5 ps at an input
+(the ring inputs, whose insertion is the longest) and 72.7 ps at an output.
+
+The check passed at both corners (``make check-dropin``, on the views of ``make handoff`` and the sign-off
+runs ``top-full`` and ``tile-full``). Each row gives the worst slack of the group in the routed block with
+its derates and in the parent, and the widest differences of the group. The view column is the parent less
+the routed block without derates, which the bound holds. The variation column is the routed block without
+derates less the routed block with them.
+
+At SS, in ps:
+
+=======================  =====  ============  ============  ==================  =========  =====
+ports                    check  routed slack  parent slack  parent less routed  variation  view
+=======================  =====  ============  ============  ==================  =========  =====
+``rx_data``              setup  118.1         181.9         +65.1               +62.2      +3.9
+``rx_data``              hold   39.4          103.4         +71.5               +59.6      +12.8
+``fec_data``             setup  176.5         192.5         +17.1               +11.9      +5.6
+``fec_data``             hold   106.1         126.3         +29.3               +11.0      +18.5
+``ring_in_data``         setup  5067.5        5170.4        +102.9              +97.5      +6.3
+``ring_in_data``         hold   61.1          132.9         +76.3               +72.0      +5.2
+``ring_out_data``        setup  5741.3        5737.1        -5.3                +11.0      -15.8
+``ring_out_data``        hold   174.8         212.5         +44.2               +10.7      +33.9
+``scan_in``              hold   61.1          129.5         +73.7               +68.7      +20.3
+``scan_out``             setup  514.0         510.1         +10.9               +13.0      -17.9
+``ring_out_reset_done``  hold   1223.7        1357.6        +133.9              +64.8      +69.1
+``core_rst_n``           setup  539.1         541.5         +2.4                +1.7       +0.7
+=======================  =====  ============  ============  ==================  =========  =====
+
+At FF, in ps:
+
+=======================  =====  ============  ============  ==================  =========  =====
+ports                    check  routed slack  parent slack  parent less routed  variation  view
+=======================  =====  ============  ============  ==================  =========  =====
+``rx_data``              setup  320.3         360.3         +40.9               +35.9      +5.6
+``rx_data``              hold   10.6          42.9          +35.8               +35.4      -0.9
+``fec_data``             setup  312.1         316.1         +4.3                +5.4       -2.5
+``fec_data``             hold   46.4          62.4          +19.5               +5.3       +14.4
+``ring_in_data``         setup  5537.2        5593.6        +56.4               +54.6      +2.2
+``ring_in_data``         hold   18.0          60.4          +44.7               +43.0      +2.3
+``ring_out_data``        setup  5867.6        5866.4        +2.7                +5.0       -6.3
+``ring_out_data``        hold   76.9          99.1          +23.9               +4.9       +19.2
+``scan_in``              hold   11.2          47.6          +42.6               +41.3      +5.0
+``scan_out``             setup  660.4         655.3         -6.5                +6.0       -11.6
+``ring_out_reset_done``  hold   643.4         722.4         +79.0               +34.3      +44.7
+``core_rst_n``           setup  570.4         571.2         +0.8                +0.8       +0.0
+=======================  =====  ============  ============  ==================  =========  =====
+
+All 11,900 timed port checks were compared at each corner. No port is timed in one and not in the other.
+
+``make check-dropin-wrong-view`` runs the same parent at SS on two wrong views, and each must fail. With the
+arcs of ``rx_data[100]`` removed from the SS view, the comparison fails with
+``FAIL: rx_data[100] setup: 202.6 ps in the routed block, untimed in the parent`` (and the same for hold). With
+``fec_data[0]`` moved to the south edge of the abstract, the parent stops with
+``FAIL: pin fec_data[0] of the abstract is at south M3, not at north M3``.
+
+What rests on estimates
+-----------------------
+
+- Every figure through the SRAM, whose view is typical only: the SRAMs' power, the block's IR drop (1.0 mW
+  taken for each SRAM) and the upper end of the ``core_clk`` insertion at SS and TT, whose latest sink is an
+  SRAM clock pin. No port arc of the views passes through an SRAM.
+- The SRAMs' layout, which the GDS leaves as an empty cell.
+- The IR drop left to the chip, which rests on M9 fed along every strap, where the bumps will feed it at
+  points.
