@@ -409,32 +409,32 @@ the value within 4 to 10 nearest 27,000 cells.
 Cells by unit were counted by ``scripts/unit_cells.py`` on the synthesized netlists of the frozen RTL, giving each
 logic cell to the unit of the nearest register that it feeds, or to the block or macro input that it drives.
 
-==================================  =======  =====  ==========================
-tile unit                           cells    flops  per symbol or instance
-==================================  =======  =====  ==========================
-branch distances (S6)               24,923   2,707  519 a symbol
-LLR (S7)                            12,919   2,203  269 a symbol
-re-estimators, four                 7,028    356    1,757 each
+==================================  =======  ======  ==========================
+tile unit                           cells    flops   per symbol or instance
+==================================  =======  ======  ==========================
+branch distances (S6)               24,923   2,707   519 a symbol
+LLR (S7)                            12,919   2,203   269 a symbol
+re-estimators, four                 7,028    356     1,757 each
 re-estimation, rest                 4,489    1,317
-resolve prefix (S2, S3)             6,610    1,608  138 a symbol
-decide (S5)                         6,481    1,172  135 a symbol
-slicer (S1)                         6,095    808    127 a symbol
+resolve prefix (S2, S3)             6,610    1,608   138 a symbol
+decide (S5)                         6,481    1,172   135 a symbol
+slicer (S1)                         6,095    808     127 a symbol
 configuration copies                2,675    792
 sampler                             569      29
 seam                                521      104
-input registers                     336      336    7 a symbol
+input registers                     336      336     7 a symbol
 clock gates and other               48       13
 total                               72,694   11,445
-==================================  =======  =====  ==========================
+==================================  =======  ======  ==========================
 
 The per-symbol arithmetic (twelve slicer compares, four saturated distances, two minima, two weight multiplies
 with rounding shifts, and the decide muxes) comes to about 1,190 cells a symbol. Every ASAP7 scan flop has only
 an inverted output, so each register whose value is used in true polarity costs an inverter, and the tile's
 11,445 registers bring about 13,400 inverters. These two causes account for the distance from the estimate.
 
-==================================  =======  =====
+==================================  =======  ======
 top unit                            cells    flops
-==================================  =======  =====
+==================================  =======  ======
 ring nodes, eight                   6,060    1,712
 lane controllers, eight             4,276    1,200
 inverters into the tiles' inputs    3,305    0
@@ -445,7 +445,7 @@ histogram controllers, eight        2,564    696
 logic into the SRAMs                1,010    0
 reset synchronizers                 40       14
 total                               26,197   9,414
-==================================  =======  =====
+==================================  =======  ======
 
 The feeders alone hold 5,760 registers, one for each bit in and out, and each needs an inverter for its
 polarity, which is 11,500 cells before any control logic.

@@ -59,7 +59,7 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - +21.7
      - 0
      - +14.7 (FF)
-     - not recorded
+     - 32 tracks, 32 edges (record tile-05)
      - 0
      - 12,092
    * - `top-06-full-signoff.rst`_
@@ -80,6 +80,24 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - 233 tracks, 182 edges
      - 0
      - 6,487 (top cells)
+   * - `tile-05-column-pitch.rst`_
+     - tile
+     - clean build and whole sign-off, SIGNOFF PASS
+     - +28.0
+     - 0
+     - +13.7 (FF)
+     - 2 tracks, 2 edges
+     - 0
+     - 12,036
+   * - `top-08-sram-stack.rst`_
+     - top
+     - clean build and whole sign-off, SIGNOFF PASS
+     - +68.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 6,350 (top cells)
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
@@ -87,3 +105,5 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _tile-04-signed-off.rst: tile-04-signed-off.rst
 .. _top-06-full-signoff.rst: top-06-full-signoff.rst
 .. _top-07-signed-off.rst: top-07-signed-off.rst
+.. _tile-05-column-pitch.rst: tile-05-column-pitch.rst
+.. _top-08-sram-stack.rst: top-08-sram-stack.rst

@@ -5,34 +5,34 @@ dfe_tile,bench_latency_cycles,13
 dfe_tile,bench_throughput_permille,1000
 dfe_tile,bench_workload_from_ns,103
 dfe_tile,bench_workload_to_ns,1357
-dfe_tile,cell_area_um2,12092.2
+dfe_tile,cell_area_um2,12035.9
 dfe_tile,core_area_um2,19028.4
 dfe_tile,die_area_um2,19449.7
 dfe_tile,excepted_endpoints,0
 dfe_tile,exceptions,1
-dfe_tile,hold_slack_ns,0.014654
+dfe_tile,hold_slack_ns,0.01366
 dfe_tile,period_ns,0.9035
-dfe_tile,power_mw,52.0164
-dfe_tile,setup_slack_ns,0.021725
+dfe_tile,power_mw,52.3719
+dfe_tile,setup_slack_ns,0.02796
 dfe_tile,synth_cells,72699
 dfe_tile,timed_endpoints,58030
-dfe_tile,wire_length_um,669279
+dfe_tile,wire_length_um,684611
 dfe_top,bench_idle_from_ns,144
 dfe_top,bench_idle_to_ns,506
 dfe_top,bench_latency_cycles,13
 dfe_top,bench_throughput_permille,1000
 dfe_top,bench_workload_from_ns,103
 dfe_top,bench_workload_to_ns,1357
-dfe_top,cell_area_um2,6486.69
+dfe_top,cell_area_um2,6350.1
 dfe_top,core_area_um2,196175
 dfe_top,die_area_um2,196182
 dfe_top,excepted_endpoints,6956
 dfe_top,exceptions,18
-dfe_top,hold_slack_ns,0.006919
+dfe_top,hold_slack_ns,0.006998
 dfe_top,max_delays_ns,1.5035
 dfe_top,period_ns,0.9035
-dfe_top,power_mw,474.412
-dfe_top,setup_slack_ns,0.044588
-dfe_top,synth_cells,26198
+dfe_top,power_mw,476.691
+dfe_top,setup_slack_ns,0.068949
+dfe_top,synth_cells,26219
 dfe_top,timed_endpoints,51318
-dfe_top,wire_length_um,302874
+dfe_top,wire_length_um,269678

@@ -1,0 +1,76 @@
+Tile column registers two rows apart, global route overflow from 32 to 2 tracks
+===============================================================================
+
+Layout of commit ``2cb018c`` (RTL of ``33bcb19``), built by ``make signoff`` in a clean checkout with an empty
+build folder.
+
+Cause
+-----
+
+The signed-off tile of record tile-04 ended global route with 32 tracks of overflow on 32 gcell edges (M2 23,
+M4 7, M5 1, M6 1), which the detailed router cleared. 29 of the 30 edges in the congestion report were
+horizontal, in a cluster at x 30 to 50 um and y 160 to 200 um, over the LLR and branch-distance units. Cell
+area by 10 x 20 um bin put that band at 70 to 85%, against 27 to 45% at mid-height on the west half. Hold and
+rebuffer cells were only 4 to 6% of those bins. The registers filled them.
+
+The column script sorts each column's datapath registers by stage and gives each the first free row at or above
+the one before it. Where the first placement disagreed with the stage order, registers were pushed up one row
+at a time and piled up under the outputs: the middle columns (symbols 13, 14, 17, 18, 22, 24, 25, 32 and 34)
+filled all 74 rows at y 180 to 200 um and held almost none at y 80 to 140 um, with runs of consecutive full rows
+of up to 181 rows. Registers alone took 40 to 47% of the bins at x 20 to 70 um, y 160 to 200 um, already after
+the column step and before any repair, and placement filled the rest of each bin with logic to its density. The
+congested edges carry the re-estimators' and configuration registers' long east-west nets through that band,
+and most lie on M5 strap columns, whose via stacks take horizontal tracks.
+
+Fix
+---
+
+A datapath register now stands at least ``TILE_COLUMN_ROW_PITCH`` (2) rows above the one before it in its
+column, less where the column lacks the rows. Stage order and columns are kept. Three changes were tried at
+global route, each from the figures of the one before:
+
+===  ==========================================  =====================  ===================  ===========
+run  change                                      overflow tracks/edges  setup / hold (ps)    utilization
+===  ==========================================  =====================  ===================  ===========
+0    record tile-04's settings                   32 / 32                +19.6 / +4.4         63.3%
+1    pitch of three rows                         22 / 22, vertical at   -6.9 / +9.3          63.7%
+                                                 y 124 to 136 um
+2    pitch of two rows (kept)                    2 / 2                  +9.4 / +6.4          63.1%
+3    least-movement row fit, pitch of one        34 / 34                +9.3 / +9.5          63.0%
+===  ==========================================  =====================  ===================  ===========
+
+Run 1 spread the registers evenly and cleared every horizontal edge, but moved them far from their first
+placement and added about 9% of wire, which overflowed vertically. Run 3 halved the registers' movement but
+pulled them down into the band that the configuration fan-out crosses, and overflowed there. Setup at global
+route fell by about 10 ps in run 2, because spacing the registers lengthens the wires between stages of one
+column (branch to LLR in symbol 2 went from 41 to 64 um).
+
+Result
+------
+
+Global route of the clean build ended with 2 tracks on 2 edges (M4 1, M5 1), each one track over the router's
+reserve: one in the configuration strip at the south edge, which held 4 edges before the change, and one at the
+foot of the stretched late stages. The detailed router ended with no violation. This remains open against a
+global route with no overflow.
+
+=========================================  ==============================  ==============================
+figure                                     record tile-04 (``9c98ec6``)    this layout (``2cb018c``)
+=========================================  ==============================  ==============================
+global route overflow, tracks / edges      32 / 32                         2 / 2
+setup WNS at SS (ps)                       +21.7                           +28.0
+hold WNS, worst corner (ps)                +14.7 (FF)                      +13.7 (FF)
+port registers from their mean, SS (ps)    15.0                            19.3
+clock slew at registers, TT (ps)           51.8                            51.8
+IR drop VDD / VSS                          0.45% / 0.44%                   0.56% / 0.52%
+power, bench workload (mW)                 52.0                            52.4
+cells (size check)                         72,314                          72,314
+cell area (um2)                            12,092                          12,036
+router violations, DRC deck, LVS           0, pass, pass                   0, pass, pass
+bit-slice, registers in their column       9,796 of 9,796                  9,796 of 9,796
+=========================================  ==============================  ==============================
+
+The whole sign-off run (``build/signoff/tile-full``) ended::
+
+    SIGNOFF PASS dfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Mutants: 28 of 30 caught, 16 of 20 in control. Line and branch coverage 100%.
