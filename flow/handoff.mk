@@ -15,7 +15,7 @@ HANDOFF_SOURCE = the routed layouts of sign-off runs $(notdir $(HANDOFF_TOP_SIGN
 # The power check writes a log for the full-load run and one for idle, each with report_power's group table
 # of the whole block and the power of each of the eight tiles (report_power -instances rows, or the check's
 # own 'tile NAME: TOTAL mW' lines). Name them here, full load first.
-HANDOFF_POWER_LOGS ?= build/checks/power-whole/workload.power.log build/checks/power-whole/idle.power.log
+HANDOFF_POWER_LOGS ?= $(POWER_BUILD)/workload.power.log $(POWER_BUILD)/idle.power.log
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -6,56 +6,69 @@ two Gray-coded hard bits and two 3-bit LLR magnitudes to the port's FEC decoder.
 1.1068 GHz as a lane tile (`dfe_tile`), hardened once and placed eight times, and a top (`dfe_top`) with the
 feeders, a 100 MHz control ring, the histogram controllers and eight 256x32 SRAMs.
 
-![dfe_top routed (top sign-off layout of commit a93f538): eight lane tiles in one row, two SRAMs in each of the four macro channels, the feeders and the clock trunk in the south strip](doc/images/top_routed.png)
+![dfe_top routed (clean build of commit 2cb018c): eight lane tiles in one row, two SRAMs stacked beside the tiles in each of the four macro channels, the feeders and the clock trunk in the south strip](doc/images/top_routed.png)
 
-**Status.** Both levels are **signed off**. The tile's whole sign-off run ended `SIGNOFF PASS dfe_tile` (26
-checks passed, the rest not applicable), and the top's `SIGNOFF PASS dfe_top` (29 passed, the rest not
-applicable), each on its routed layout with no router violation, DRC deck and LVS passing. The project's own
-checks are listed below with their results. Open items: the idle-against-full-load power ratio, which the own
-power check cannot measure yet and so fails (the simulator builds the tile as a block of its own and writes no
-activity inside it); the locked cell figures against the requirements' size estimates (a project row in
-`signoff/pending`); and the top's global route, which still ends with overflow that the detailed router clears
-(see the run records in `runs/`). The clock balance's two offsets are measured on this floorplan and tree and
-must be measured again if either changes.
+![dfe_tile routed (clean build of commit 2cb018c), 92 um by 211 um](doc/images/tile_routed.png)
+
+**Status.** Both levels pass the sign-off command on layouts built by `make signoff` from a clean checkout with
+an empty build folder (commit `2cb018c`): `SIGNOFF PASS dfe_tile` (27 checks passed, the rest not applicable)
+and `SIGNOFF PASS dfe_top` (29 passed), each with no router violation and DRC deck and LVS passing. The design
+is **not yet signed off** by the project's own rule, which asks for one `make signoff` run that passes at both
+levels with every own script. In that run every own script passed but the idle-against-full-load power check of
+that commit, which could not measure and was stopped; the power check as it now stands, with the drop-in check
+and the hand-off, ran at commit `4818d22` on the same build, whose layout inputs are unchanged (SHA-256 content
+stamps). One `make signoff` run on a single commit is the next step. Still open: the tile's global route ends
+with 2 tracks of overflow on 2 edges, which the detailed router clears (record `runs/tile-05-column-pitch.rst`).
 
 **RTL freeze** is declared at commit `33bcb19`, the RTL that both layouts were built from. From here an RTL
 change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Both layouts and sign-off runs are built from the files of commit `a93f538`, on RTL of `33bcb19`. The tile's
-inputs there are those of `9c98ec6`, and its rebuild repeated that layout's figures. Sign-off run folders are `build/signoff/tile-full` and `build/signoff/top-full`, figures in
-`runs/signoff.csv`. Own checks ran on the same layouts. Timing is at SS (0.63 V, 100 C) for setup and every
-corner for hold, with 5% OCV and 27/8 ps of uncertainty. Figures that rest on the SRAM's typical-only model (top
-power, top IR drop) are estimates.
+Layouts and sign-off runs come from `make signoff` at commit `2cb018c` (RTL of `33bcb19`) in a clean checkout,
+118 minutes. Sign-off run folders are `build/signoff/tile-full` and `build/signoff/top-full`, figures in
+`runs/signoff.csv`. The own checks marked (1) are from that run; those marked (2) ran at commit `4818d22` on the
+same build. Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV and 27/8 ps of
+uncertainty. Figures that rest on the SRAM's typical-only model (top power, top IR drop) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained eight-lane workload | 1000 per mille | 1000 | bench `workload` |
 | port-to-port latency | at most 16 cycles | 13 | bench `workload` |
-| tile setup / hold, routed, extracted | met | +21.7 ps / +14.7 ps (FF) | tile sign-off |
-| top setup / hold, routed, on the tile's views | met | +44.6 ps / +6.9 ps (FF) | top sign-off |
-| tile cells (size check) | at most 81,000 | 72,314 | tile sign-off |
-| top cells (size check) | at most 48,000 | 26,193 | top sign-off |
-| clock insertion from `core_clk`, all registers and SRAMs, flat | at most 595 ps | 541.8 ps SS, 347.8 ps FF | own clock tree check |
-| clock skew, all registers and SRAMs of the block, flat | at most 100 ps | 70.5 ps SS, 64.2 ps FF | own clock tree check |
-| port registers against their clock's mean | within 30 ps | tile 15.0 ps, top 19.0 ps (SS) | sign-off clocks |
-| clock slew at registers, TT | at most 60 ps | tile 51.8 ps, top 29.1 ps | sign-off clocks |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.45%; top 1.74% VDD, 1.39% VSS, tiles included (estimate) | sign-off ir |
-| power, bench workload | reported | tile 52.0 mW; block 474.4 mW, eight tiles included (estimate) | sign-off power |
-| router violations, DRC deck, LVS | 0 | 0, 0, pass at both levels | sign-off routing, drc, lvs |
-| tile starting utilization | 58% | 58.0% | own floorplan check |
-| plain channels between tiles | at most 10 um | 4.336 um | own floorplan check |
-| bit-slice, column registers in their column | at least 95% | 100.0% (9,796 of 9,796, routed) | own bit-slice check |
-| tile 17.8%, top 0% share, each level | at most 35% | tile 17.8%, top 0% | own tile 17.8%, top 0% check |
-| scan chains flushed, netlists from both layouts | 36 of 36 | 36 of 36; 100,926 flops (tile alone 4 of 4, 11,441) | own scan shift check |
-| no control output unknown after reset, four-state | 0 | 0 | own reset check |
+| tile setup / hold, routed, extracted | met | +28.0 ps / +13.7 ps (FF) | tile sign-off |
+| top setup / hold, routed, on the tile's views | met | +68.9 ps / +7.0 ps (FF) | top sign-off |
+| flat timing across both levels, both modes | met | func: setup +31.3 ps SS, hold +23.8 ps SS, +6.6 ps FF; shift: setup +161.0 ps SS, hold +23.8 ps SS, +6.6 ps FF | own flat timing check (1) |
+| clock insertion from `core_clk`, all registers and SRAMs, flat | at most 595 ps | 516.2 ps SS, 330.6 ps FF | own clock tree check (1) |
+| clock skew, all registers and SRAMs of the block, flat | at most 100 ps | 45.2 ps SS, 45.8 ps FF | own clock tree check (1) |
+| port registers against their clock's mean | within 30 ps | tile 19.3 ps, top 18.2 ps (SS) | sign-off clocks |
+| clock slew at registers, TT | at most 60 ps | tile 51.8 ps, top 25.5 ps | sign-off clocks |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.56% VDD, 0.52% VSS; top 1.75% VDD, 1.40% VSS, tiles included (estimate) | sign-off ir |
+| idle against full-load power, standard cells | at most 15% | POWER_RATIO | own power check (2) |
+| power, bench workload | reported | tile 52.4 mW; block 476.7 mW, eight tiles and SRAMs included (estimate) | sign-off power |
+| SLVT share, each level | at most 35% | tile 17.15%, top 0% | own SLVT check (1) |
+| tile starting utilization | 58% | 58.0% | own floorplan check (1) |
+| plain channels between tiles | at most 10 um | 4.336 um | own floorplan check (1) |
+| bit-slice, column registers in their column | at least 95% | 100.0% (9,796 of 9,796, routed) | own bit-slice check (1) |
+| die area (goal) | tile at most 19,450 um2, top at most 196,200 um2 | 19,449.7 um2, 196,182 um2 | sign-off goals |
+| scan chains flushed, netlists from both layouts | 36 of 36 | 36 of 36; 100,926 flops (tile alone 4 of 4, 11,441) | own scan shift check (1) |
+| no control output unknown after reset, four-state | 0 | 0 | own reset check (1) |
 | line / branch coverage | at least 90% | top 99.7% / 99.6%; tile 100% / 100% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (both levels) | sign-off mutants |
-| idle against full-load power | at most 15% | **not measured (open)**: the check fails, since the bench's activity file leaves the tiles' insides empty (157,301 of 3,066,069 pins annotated in the workload run, 5.1%, against its floor of 90%) | own power check |
-| flat timing across both levels, both modes | met | func: setup +21.7 ps SS, hold +24.2 ps SS, +6.5 ps FF; shift: setup +188.0 ps SS, hold +24.2 ps SS; shift at FF had not finished at this landing (no figure) | own flat timing check |
+| router violations, DRC deck, LVS | 0 | 0, 0, pass at both levels | sign-off routing, drc, lvs |
+| global route overflow before detailed routing | none | top 0; tile 2 tracks on 2 edges (open) | flow logs, records `top-08`, `tile-05` |
+| hand-off views drop in, port timing against the routed block | within 25 ps SS, 15 ps FF | DROPIN | own drop-in check (2) |
 
-Open items are listed in `signoff/pending` and in the run records under `runs/`.
+The size check of the sign-off command passes at 72,314 tile and 26,214 top cells (limits 81,000 and 48,000).
+Against the requirements' estimates the design is larger:
+
+| level | estimate | measured | cause |
+|---|---|---|---|
+| tile | about 27,000 cells | 72,314 | about 1,190 cells of per-symbol arithmetic a symbol, and an inverter for most of the 11,441 registers, since every ASAP7 scan flop has only an inverted output; re-estimators at their least count, 4 |
+| top | about 16,000 cells | 26,214 | 5,760 feeder registers, one a port bit, each with its inverter, before the ring nodes and controllers |
+
+The specification's section Sizes gives the cells of every unit, counted on the synthesized netlists.
+
+RELEASE
 
 ## Using the repository
 
@@ -72,8 +85,9 @@ reset check, and shows each own check refusing its bad input.
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-views` | the tile's abstract and timing views for the top |
 | `make tile-signoff`, `make top-gds`, `make top-signoff` | each level to GDS and its whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every own check |
-| `make check-*` | the project's own checks (reset, tile 17.8%, top 0% share, floorplan figures, bit slices, scan shift, clock tree, flat timing, power ratio, bad inputs) |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, every own check, the hand-off and its drop-in check; `SIGNOFF_FLAGS=--release` after a recording run |
+| `make check-*` | the project's own checks (reset, SLVT share, floorplan figures, bit slices, scan shift, clock tree, flat timing, power ratio, bad inputs, drop-in) |
+| `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, power figures); see the integration notes |
 
 The build folder `build/` may be a link to a roomy disk. The repository needs these installed tools: the
 sign-off command `signoff`, the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
@@ -84,7 +98,7 @@ Verilator, Python 3.11, and the synthesis, router, simulator and equivalence too
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface, the design review |
+| `doc/` | the specification, the interface, the integration notes, the design review |
 | `rtl/` | SystemVerilog: `common/`, `tile/`, `top/` |
 | `model/` | the Python reference model and its unit tests |
 | `tb/`, `tests/` | the self-checking bench, its scenarios and the vector generator |
