@@ -7,11 +7,13 @@ mode and power figures, all written by ``make handoff`` into ``build/handoff``. 
 from these views alone and is never opened.
 
 Figures here come from three sources, each named where it is used. The layouts are those of commit
-``a93f538``, whose whole sign-off runs are ``top-full`` and ``tile-full``. The project's own checks ran on
-the same layouts. The views and the drop-in check are from ``make handoff`` and
-``make check-dropin`` on those layouts and sign-off runs. Once the layouts are rebuilt from a clean run, the
-same targets write every view again, and the figures below are to be taken again from their logs (named in
-the section Views).
+``2cb018c``, built by ``make signoff`` from a clean checkout, whose whole sign-off runs are ``top-full`` and
+``tile-full``. The project's own checks, the power check (``make check-power-ratio``) among them, ran on the
+same layouts at commit ``4818d22``, whose layout inputs are unchanged since ``2cb018c``. The views and the
+drop-in check are from ``make handoff`` and ``make check-dropin`` on that same build at commit ``64f64a0``,
+whose scripts and make files are those of ``4818d22`` but for the folder that ``make handoff`` reads the power
+logs from. When the layouts are rebuilt, the same targets write every view again, and the figures below are to
+be taken again from their logs (named in the section Views).
 
 Outline and placement
 ---------------------
@@ -31,10 +33,10 @@ outputs on the south edge, against the data flow of the receive path. A mirror a
 the ring enter on the east edge, which breaks the ring's chaining from block to block.
 
 The halo is the one that the top's own flow keeps around its macros (1.0 um beside them and two rows of
-0.27 um above and below them). The block's shapes reach at most 23 nm past its outline on the metal and
-gate-cut layers, and a pin label of the substrate layer 52 nm (``build/handoff/gds/contents.txt``), so the
-halo also keeps the parent's cells and rails clear of the block's edge shapes, whatever the row parity of
-the parent, since the block's M1 and M2 rails run along its south and north edges.
+0.27 um above and below them). The block's shapes reach at most 23 nm past its outline, on the metal and
+gate-cut layers (``build/handoff/gds/contents.txt``), so the halo also keeps the parent's cells and rails clear
+of the block's edge shapes, whatever the row parity of the parent, since the block's M1 and M2 rails run along
+its south and north edges.
 
 Pins
 ----
@@ -88,9 +90,9 @@ within the rest of the 3%.
 ================================  =====  =====  ======================================================
 drop                              VDD    VSS    run
 ================================  =====  =====  ======================================================
-inside a tile                     0.45%  0.44%  sign-off ``tile-full``
-inside the block, tiles included  1.74%  1.39%  sign-off ``top-full`` (estimate: 1.0 mW for each SRAM)
-left to the chip                  1.26%  1.61%  3% less the block's own drop
+inside a tile                     0.56%  0.52%  sign-off ``tile-full``
+inside the block, tiles included  1.75%  1.40%  sign-off ``top-full`` (estimate: 1.0 mW for each SRAM)
+left to the chip                  1.25%  1.60%  3% less the block's own drop
 ================================  =====  =====  ======================================================
 
 Clocks
@@ -111,9 +113,9 @@ driving the pin.
 corner  ``core_clk`` insertion, nominal   ``ring_clk`` insertion, nominal   ``core_clk`` flat, late, with
         (views)                           (views)                           OCV (own clock tree check)
 ======  ================================  ================================  ==============================
-SS      405.5 to 497.8 ps                 555.9 to 586.3 ps                 541.8 ps, skew 70.5 ps
-TT      305.6 to 381.4 ps                 421.1 to 450.9 ps                 not run
-FF      249.1 to 318.0 ps                 339.3 to 368.9 ps                 347.8 ps, skew 64.2 ps
+SS      405.8 to 472.8 ps                 508.0 to 542.1 ps                 516.2 ps, skew 45.2 ps
+TT      307.5 to 363.0 ps                 378.4 to 421.4 ps                 not run
+FF      251.5 to 301.1 ps                 301.3 to 347.2 ps                 330.6 ps, skew 45.8 ps
 ======  ================================  ================================  ==============================
 
 The latest ``core_clk`` sink at SS and TT is an SRAM clock pin, so the upper ends there rest on the SRAM's
@@ -128,9 +130,9 @@ registers):
 corner  ``core_clk``          ``ring_clk``
         late / early          late / early
 ======  ====================  ====================
-SS      453.4 / 436.2 ps      580.2 / 563.5 ps
-TT      343.9 / 331.3 ps      442.8 / 430.1 ps
-FF      280.8 / 270.8 ps      359.5 / 349.0 ps
+SS      451.9 / 434.9 ps      536.5 / 515.6 ps
+TT      343.1 / 330.7 ps      409.7 / 393.7 ps
+FF      280.3 / 270.5 ps      332.5 / 319.3 ps
 ======  ====================  ====================
 
 Resets
@@ -158,7 +160,7 @@ Scan is full, with 36 chains and one enable, ``scan_en``. Shift runs both clocks
 high. In functional mode ``scan_en`` must be held low, and the delivered constraints hold it so by case
 analysis. Chain 3 holds the ring-domain registers and is clocked by ``ring_clk``; every other chain is on
 ``core_clk``, so no chain mixes clocks. The lengths are those of the stitched layouts (the top's placement
-log and the tile's, commit ``a93f538``). The own scan shift check flushed all 36 chains, 100,926 flops, on
+log and the tile's, commit ``2cb018c``). The own scan shift check flushed all 36 chains, 100,926 flops, on
 netlists written from both layouts.
 
 ==================================  =====================  =====================================
@@ -259,19 +261,42 @@ reset's synchronizer, because the view's arc for it counts from the clock pin:
 ======  ===================  ===================
 corner  ``core_rst_n``       ``ring_rst_n``
 ======  ===================  ===================
-SS      427.2 ps             563.9 ps
-TT      320.8 ps             433.9 ps
-FF      259.1 ps             354.3 ps
+SS      432.9 ps             513.8 ps
+TT      327.8 ps             393.9 ps
+FF      266.8 ps             320.4 ps
 ======  ===================  ===================
 
 Power
 -----
 
-The power figures come from the power check's full-load and idle runs, whose logs ``make handoff`` reads
-through the make variable ``HANDOFF_POWER_LOGS`` (full load first). Without them it stops with the name of
-the missing log and writes no figure. The block has one supply, so each figure is the VDD rail's. The SRAMs'
-part rests on their typical-only model and is an estimate. No power check run has landed with these logs yet,
-so no power figure stands here.
+Power is from the power check (``make check-power-ratio`` at commit ``4818d22``) on the routed netlists of the
+sign-off runs ``top-full`` and ``tile-full`` with their TT parasitics, at TT. Full load is the testbench's
+sustained workload and idle its idle run, each over the window that the run names (103 to 1,357 ns and 144 to
+506 ns), and all 3,050,975 pins took their activity from the run. The block has one supply, so each figure is
+the VDD rail's. The table gives the standard cells alone, in mW, with the clock network's share apart. One tile
+is the mean of the eight, and the top alone is the block less its eight tiles.
+
+==========================  =========  ========  ======  ========  =========
+level                       full load  of it,    idle    of it,    idle
+                                       clock             clock     against
+                                                                   full load
+==========================  =========  ========  ======  ========  =========
+block, tiles included       521.137    53.139    10.052  3.606     1.93%
+one tile                    61.651     5.752     0.525   0.091     0.85%
+top alone                   27.930     7.126     5.855   2.875     20.96%
+==========================  =========  ========  ======  ========  =========
+
+The idle limit of 15% is the block's, which the check passed at 1.93%. The check gives leakage for the block
+only, 1.528 mW at full load and 2.077 mW idle, both within the figures above. The eight SRAMs add 25.155 mW at
+full load and 24.850 mW idle, 1.031 mW of each being leakage (the macro group of the check's power report).
+These rest on the SRAM's typical-only model and are estimates. With them the block takes 546.292 mW at full
+load and 34.903 mW idle.
+
+``make handoff`` reads the same two logs through the make variable ``HANDOFF_POWER_LOGS`` (full load first)
+into ``power/dfe_top_power.txt``. Without them it stops with the name of the missing log and writes no figure.
+On this build the first ``make handoff`` stopped so, because its make file named a folder that the power check
+does not write. At commit ``64f64a0`` the variable names the check's own folder, and ``make handoff`` then wrote
+the power figures and the ``MANIFEST`` over the views already made.
 
 Drop-in check
 -------------
@@ -297,16 +322,17 @@ bound that the script states for each corner. What the views cannot carry at a p
   range, and early timing takes its low end, so an early path is a few percent shorter than the late one.
   A parent therefore reads hold at an output optimistic by that much.
 
-On the layouts of ``a93f538`` the largest difference at a port, output hold aside, was 20.3 ps at SS (the
-tiles' scan inputs, hold) and 11.6 ps at FF (the tiles' scan outputs, setup). The bound takes each with a
-quarter added for the rebuilt layouts: 25 ps at SS and 15 ps at FF. Output hold is allowed 4% of the output's
-late clock-to-output delay on top. The longest such delay, 2,052.7 ps at SS and 1,097.4 ps at FF
-(``ring_out_reset_done``, which crosses the die), read 69.1 ps and 44.7 ps optimistic, within 3.4% and 4.1% of
+The bound was set on the layouts of ``a93f538``, whose largest difference at a port, output hold aside, was
+20.3 ps at SS (the tiles' scan inputs, hold) and 11.6 ps at FF (the tiles' scan outputs, setup), with a quarter
+added for rebuilt layouts: 25 ps at SS and 15 ps at FF. On the layouts of ``2cb018c`` the largest such
+difference is 22.3 ps at SS and 10.1 ps at FF, at the same ports. Output hold is allowed 4% of the output's
+late clock-to-output delay on top. The longest such delay, 1,695.5 ps at SS and 903.6 ps at FF
+(``ring_out_reset_done``, which crosses the die), read 61.0 ps and 35.6 ps optimistic, within 3.6% and 3.9% of
 it, the ordinary difference included.
 
 The variation column of the results gives how far the block's own derates move each port. The parent must
-cover it with its own margin at the block's ports, since the views cannot: at SS up to 97.5 ps at an input
-(the ring inputs, whose insertion is the longest) and 72.7 ps at an output.
+cover it with its own margin at the block's ports, since the views cannot: at SS up to 89.8 ps at an input
+(the ring inputs, whose insertion is the longest) and 56.9 ps at an output.
 
 The check passed at both corners (``make check-dropin``, on the views of ``make handoff`` and the sign-off
 runs ``top-full`` and ``tile-full``). Each row gives the worst slack of the group in the routed block with
@@ -319,18 +345,18 @@ At SS, in ps:
 =======================  =====  ============  ============  ==================  =========  =====
 ports                    check  routed slack  parent slack  parent less routed  variation  view
 =======================  =====  ============  ============  ==================  =========  =====
-``rx_data``              setup  118.1         181.9         +65.1               +62.2      +3.9
-``rx_data``              hold   39.4          103.4         +71.5               +59.6      +12.8
-``fec_data``             setup  176.5         192.5         +17.1               +11.9      +5.6
-``fec_data``             hold   106.1         126.3         +29.3               +11.0      +18.5
-``ring_in_data``         setup  5067.5        5170.4        +102.9              +97.5      +6.3
-``ring_in_data``         hold   61.1          132.9         +76.3               +72.0      +5.2
-``ring_out_data``        setup  5741.3        5737.1        -5.3                +11.0      -15.8
-``ring_out_data``        hold   174.8         212.5         +44.2               +10.7      +33.9
-``scan_in``              hold   61.1          129.5         +73.7               +68.7      +20.3
-``scan_out``             setup  514.0         510.1         +10.9               +13.0      -17.9
-``ring_out_reset_done``  hold   1223.7        1357.6        +133.9              +64.8      +69.1
-``core_rst_n``           setup  539.1         541.5         +2.4                +1.7       +0.7
+``rx_data``              setup  135.8         193.0         +57.3               +60.6      -3.9
+``rx_data``              hold   35.5          101.5         +73.8               +57.7      +16.8
+``fec_data``             setup  243.9         262.0         +18.5               +8.7       +10.3
+``fec_data``             hold   123.8         139.1         +19.3               +8.4       +11.3
+``ring_in_data``         setup  5125.6        5221.6        +96.1               +89.8      +7.9
+``ring_in_data``         hold   41.2          101.0         +69.2               +66.9      +3.0
+``ring_out_data``        setup  5783.9        5781.7        -5.2                +9.0       -14.0
+``ring_out_data``        hold   107.2         148.8         +48.1               +8.1       +40.3
+``scan_in``              hold   39.5          104.2         +75.3               +63.6      +22.3
+``scan_out``             setup  529.7         533.9         +9.8                +12.2      -19.1
+``ring_out_reset_done``  hold   968.1         1080.5        +112.4              +51.4      +61.0
+``core_rst_n``           setup  536.6         539.3         +2.7                +1.7       +1.0
 =======================  =====  ============  ============  ==================  =========  =====
 
 At FF, in ps:
@@ -338,25 +364,25 @@ At FF, in ps:
 =======================  =====  ============  ============  ==================  =========  =====
 ports                    check  routed slack  parent slack  parent less routed  variation  view
 =======================  =====  ============  ============  ==================  =========  =====
-``rx_data``              setup  320.3         360.3         +40.9               +35.9      +5.6
-``rx_data``              hold   10.6          42.9          +35.8               +35.4      -0.9
-``fec_data``             setup  312.1         316.1         +4.3                +5.4       -2.5
-``fec_data``             hold   46.4          62.4          +19.5               +5.3       +14.4
-``ring_in_data``         setup  5537.2        5593.6        +56.4               +54.6      +2.2
-``ring_in_data``         hold   18.0          60.4          +44.7               +43.0      +2.3
-``ring_out_data``        setup  5867.6        5866.4        +2.7                +5.0       -6.3
-``ring_out_data``        hold   76.9          99.1          +23.9               +4.9       +19.2
-``scan_in``              hold   11.2          47.6          +42.6               +41.3      +5.0
-``scan_out``             setup  660.4         655.3         -6.5                +6.0       -11.6
-``ring_out_reset_done``  hold   643.4         722.4         +79.0               +34.3      +44.7
-``core_rst_n``           setup  570.4         571.2         +0.8                +0.8       +0.0
+``rx_data``              setup  328.5         363.7         +35.3               +34.8      +1.0
+``rx_data``              hold   13.7          48.5          +38.5               +34.3      +4.5
+``fec_data``             setup  331.5         338.7         +7.3                +4.6       +3.0
+``fec_data``             hold   60.0          72.7          +13.9               +4.4       +9.8
+``ring_in_data``         setup  5558.2        5611.2        +53.0               +50.3      +3.1
+``ring_in_data``         hold   14.0          50.6          +41.1               +39.6      +1.7
+``ring_out_data``        setup  5873.2        5873.5        +2.3                +4.8       -6.4
+``ring_out_data``        hold   59.5          83.9          +27.0               +4.5       +22.6
+``scan_in``              hold   16.0          50.5          +39.0               +38.1      +7.4
+``scan_out``             setup  666.4         670.7         -5.5                +5.7       -10.1
+``ring_out_reset_done``  hold   498.0         560.2         +62.2               +26.6      +35.6
+``core_rst_n``           setup  570.0         570.9         +0.9                +0.8       +0.1
 =======================  =====  ============  ============  ==================  =========  =====
 
 All 11,900 timed port checks were compared at each corner. No port is timed in one and not in the other.
 
 ``make check-dropin-wrong-view`` runs the same parent at SS on two wrong views, and each must fail. With the
 arcs of ``rx_data[100]`` removed from the SS view, the comparison fails with
-``FAIL: rx_data[100] setup: 202.6 ps in the routed block, untimed in the parent`` (and the same for hold). With
+``FAIL: rx_data[100] setup: 266.7 ps in the routed block, untimed in the parent`` (and the same for hold). With
 ``fec_data[0]`` moved to the south edge of the abstract, the parent stops with
 ``FAIL: pin fec_data[0] of the abstract is at south M3, not at north M3``.
 
