@@ -74,3 +74,11 @@ The whole sign-off run (``build/signoff/tile-full``) ended::
     SIGNOFF PASS dfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Mutants: 28 of 30 caught, 16 of 20 in control. Line and branch coverage 100%.
+
+Release run
+-----------
+
+``signoff run --release`` on the same layouts and build (``build/signoff/tile-release``, commit ``4818d22``),
+which compares the figures with the record that the run above wrote, ended::
+
+    SIGNOFF PASS dfe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

@@ -74,3 +74,34 @@ The whole sign-off run (``build/signoff/top-full``) ended::
     SIGNOFF PASS dfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Mutants: 28 of 30 caught, 16 of 20 in control. Line coverage 99.7%, branch coverage 99.6%.
+
+Own checks on these layouts
+---------------------------
+
+Run by ``make signoff`` at ``2cb018c``, unless marked (2), which ran on the same build at ``4818d22`` after the
+power check had been rewritten, the drop-in at ``64f64a0``:
+
+=========================================  ==============================  ==============================
+check                                      record top-07 (``a93f538``)     this build
+=========================================  ==============================  ==============================
+flat insertion / skew at SS (ps)           541.8 / 70.5                    516.2 / 45.2
+flat insertion / skew at FF (ps)           347.8 / 64.2                    330.6 / 45.8
+flat func setup SS / hold FF (ps)          +21.7 / +6.5                    +31.3 / +6.6
+flat shift setup SS / hold FF (ps)         +188.0 / +6.5                   +161.0 / +6.6
+scan chains flushed                        36 of 36                        36 of 36, 100,926 flops
+idle against full load (2)                 not measured                    1.93% (block 521.1 / 10.1 mW)
+drop-in, largest view difference (2)       20.3 ps SS, 11.6 ps FF          22.3 ps SS, 10.1 ps FF
+=========================================  ==============================  ==============================
+
+The shift-mode hold at FF of record top-07 was read after that record, in the router's timer; sta had not
+finished it in 50 minutes. The power check of ``2cb018c`` was the one that could not measure, and was stopped;
+the bad inputs, the SLVT share, the floorplan figures, the bit slices and the four-state reset passed at both
+commits.
+
+Release run
+-----------
+
+``signoff run --release`` on the same layouts and build (``build/signoff/top-release``, commit ``64f64a0``),
+which compares the figures with the record that the run above wrote, ended::
+
+    SIGNOFF PASS dfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -12,13 +12,16 @@ feeders, a 100 MHz control ring, the histogram controllers and eight 256x32 SRAM
 
 **Status.** Both levels pass the sign-off command on layouts built by `make signoff` from a clean checkout with
 an empty build folder (commit `2cb018c`): `SIGNOFF PASS dfe_tile` (27 checks passed, the rest not applicable)
-and `SIGNOFF PASS dfe_top` (29 passed), each with no router violation and DRC deck and LVS passing. The design
+and `SIGNOFF PASS dfe_top` (29 passed), each with no router violation and DRC deck and LVS passing. Release runs
+of the sign-off command on the same layouts ended `SIGNOFF PASS dfe_tile` (28 passed, commit `4818d22`) and `SIGNOFF PASS dfe_top` (30 passed, commit
+`64f64a0`, which changed only this file and the hand-off's power path). The design
 is **not yet signed off** by the project's own rule, which asks for one `make signoff` run that passes at both
 levels with every own script. In that run every own script passed but the idle-against-full-load power check of
-that commit, which could not measure and was stopped; the power check as it now stands, with the drop-in check
-and the hand-off, ran at commit `4818d22` on the same build, whose layout inputs are unchanged (SHA-256 content
-stamps). One `make signoff` run on a single commit is the next step. Still open: the tile's global route ends
-with 2 tracks of overflow on 2 edges, which the detailed router clears (record `runs/tile-05-column-pitch.rst`).
+that commit, which could not measure and was stopped. The power check as it now stands, every other own script,
+the hand-off and its drop-in check then passed on the same build at commits `4818d22` and `64f64a0`, whose
+layout inputs are those of `2cb018c` (SHA-256 content stamps). One `make signoff` run on a single commit is the
+next step. Still open: the tile's global route ends with 2 tracks of overflow on 2 edges, which the detailed
+router clears (record `runs/tile-05-column-pitch.rst`). Release 1.0 is not declared.
 
 **RTL freeze** is declared at commit `33bcb19`, the RTL that both layouts were built from. From here an RTL
 change needs a reason from a report, a review or a failing test.
@@ -27,8 +30,8 @@ change needs a reason from a report, a review or a failing test.
 
 Layouts and sign-off runs come from `make signoff` at commit `2cb018c` (RTL of `33bcb19`) in a clean checkout,
 118 minutes. Sign-off run folders are `build/signoff/tile-full` and `build/signoff/top-full`, figures in
-`runs/signoff.csv`. The own checks marked (1) are from that run; those marked (2) ran at commit `4818d22` on the
-same build. Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV and 27/8 ps of
+`runs/signoff.csv`. The own checks marked (1) are from that run; those marked (2) ran on the same build at commit `4818d22`
+(the drop-in check at `64f64a0`). Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV and 27/8 ps of
 uncertainty. Figures that rest on the SRAM's typical-only model (top power, top IR drop) are estimates.
 
 | target | limit | measured | run |
@@ -43,7 +46,7 @@ uncertainty. Figures that rest on the SRAM's typical-only model (top power, top 
 | port registers against their clock's mean | within 30 ps | tile 19.3 ps, top 18.2 ps (SS) | sign-off clocks |
 | clock slew at registers, TT | at most 60 ps | tile 51.8 ps, top 25.5 ps | sign-off clocks |
 | static IR drop | 0.75% tile, 2.25% top | tile 0.56% VDD, 0.52% VSS; top 1.75% VDD, 1.40% VSS, tiles included (estimate) | sign-off ir |
-| idle against full-load power, standard cells | at most 15% | POWER_RATIO | own power check (2) |
+| idle against full-load power, standard cells | at most 15% | 1.93%: block 521.1 mW at full load, 10.1 mW idle (one tile 0.85%, top alone 20.96%), all 3,050,975 pins annotated, TT, SRAMs left out | own power check (2) |
 | power, bench workload | reported | tile 52.4 mW; block 476.7 mW, eight tiles and SRAMs included (estimate) | sign-off power |
 | SLVT share, each level | at most 35% | tile 17.15%, top 0% | own SLVT check (1) |
 | tile starting utilization | 58% | 58.0% | own floorplan check (1) |
@@ -56,7 +59,7 @@ uncertainty. Figures that rest on the SRAM's typical-only model (top power, top 
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (both levels) | sign-off mutants |
 | router violations, DRC deck, LVS | 0 | 0, 0, pass at both levels | sign-off routing, drc, lvs |
 | global route overflow before detailed routing | none | top 0; tile 2 tracks on 2 edges (open) | flow logs, records `top-08`, `tile-05` |
-| hand-off views drop in, port timing against the routed block | within 25 ps SS, 15 ps FF | DROPIN | own drop-in check (2) |
+| hand-off views drop in, port timing against the routed block | within 25 ps SS, 15 ps FF | pass: 11,900 port checks at each corner, within 22.3 ps (SS) and 10.1 ps (FF), output hold within 4% of its clock-to-output delay; two wrong views refused | own drop-in check (2) |
 
 The size check of the sign-off command passes at 72,314 tile and 26,214 top cells (limits 81,000 and 48,000).
 Against the requirements' estimates the design is larger:
@@ -68,7 +71,37 @@ Against the requirements' estimates the design is larger:
 
 The specification's section Sizes gives the cells of every unit, counted on the synthesized netlists.
 
-RELEASE
+## Hand-off
+
+`make handoff` writes the delivery into `build/handoff` from the routed databases and sign-off runs of both
+levels, and `doc/integration.rst` is the chip owner's manual for it. On the clean build it took about eight minutes
+and wrote 17 files with a checksum list (`MANIFEST`):
+
+| view | file |
+|---|---|
+| GDS of `dfe_top`, tiles merged, SRAMs as empty cells (the kit has no SRAM layout) | `gds/dfe_top.gds` |
+| LEF abstract: outline, pins as placed, M1 to M7 blocked, VDD and VSS on M8 and M9 | `lef/dfe_top.lef` |
+| Liberty at SS (0.63 V, 100 C), TT and FF, one corner a session, clock insertion in the arcs | `lib/dfe_top_{slow,typical,fast}.lib` |
+| netlist of both levels, `dfe_tile` as its own module | `netlist/dfe_top.v` |
+| SPEF of each level at each corner | `spef/` |
+| constraints by mode, with their reasons | `sdc/dfe_top_{func,shift}.sdc` |
+| power at full load and idle by level, leakage apart, SRAMs as estimates | `power/dfe_top_power.txt` |
+
+`make check-dropin` builds a parent from the abstract and the Liberty alone and compares every port check with
+the routed block's flat timing; `make check-dropin-wrong-view` shows it refusing a view without one port's arcs
+and an abstract with one pin moved.
+
+## Known weaknesses of the own checks
+
+- Under the router's timer a power run whose activity file lacks the harness's scope stops in `read_saif` with
+  an error, before the check's own count of annotated pins, so that count's refusal (bad input `power-scope`)
+  is exercised only under sta. The run still fails.
+- The bad-input harness passes a refused check that prints no `FIGURE` line, since it reads the exit status of
+  the pipe that marks the lines.
+- The flat timing check reads worst slacks, which the router's timer and sta gave within 0.7 ps on the layouts
+  of `a93f538`, but single port checks differed by up to 87 ps (scan outputs) between the two timers on the
+  same files; the drop-in check therefore keeps sta for its flat sessions.
+- The drop-in check compares `scan_en` although it is held constant, and its slack there has no meaning.
 
 ## Using the repository
 
