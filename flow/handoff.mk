@@ -202,7 +202,9 @@ check-dropin-wrong-view: $(DROPIN)/flat-SS.ports $(HANDOFF_LEF) $(HANDOFF)/lib/d
 	python3 scripts/checks/dropin_wrong_view.py lef '$(DROPIN_WRONG_PIN)' $(HANDOFF_LEF) $(DROPIN_WRONG)/dfe_top.lef
 	! ( $(call dropin_parent,SS,$(HANDOFF_LEF),$(DROPIN_WRONG)/dfe_top_slow.lib,$(DROPIN_WRONG)/arc.ports) && \
 	  $(call dropin_compare,SS,$(DROPIN_WRONG)/arc.ports) ) > $(DROPIN_WRONG)/arc.log 2>&1
+	grep -qF 'FAIL: $(DROPIN_WRONG_ARC) ' $(DROPIN_WRONG)/arc.log || { echo "FAIL: the wrong view was not refused for its fault"; exit 1; }
 	grep -F 'FAIL: $(DROPIN_WRONG_ARC) ' $(DROPIN_WRONG)/arc.log | sed 's/$$/ (refused as it must be)/'
 	! ( $(call dropin_parent,SS,$(DROPIN_WRONG)/dfe_top.lef,$(HANDOFF)/lib/dfe_top_slow.lib,$(DROPIN_WRONG)/pin.ports) ) \
 	  > $(DROPIN_WRONG)/pin.log 2>&1
+	grep -qF 'FAIL: pin $(DROPIN_WRONG_PIN) ' $(DROPIN_WRONG)/pin.log || { echo "FAIL: the wrong view was not refused for its fault"; exit 1; }
 	grep -F 'FAIL: pin $(DROPIN_WRONG_PIN) ' $(DROPIN_WRONG)/pin.log | sed 's/$$/ (refused as it must be)/'

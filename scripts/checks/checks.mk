@@ -203,6 +203,7 @@ SKEWED_LEVELS := CHECK_TOP_NETLIST=$(FIXTURES)/clock_top_skewed.v CHECK_TILE_NET
 BALANCED_LEVELS := CHECK_TOP_NETLIST=$(FIXTURES)/clock_top_balanced.v CHECK_TILE_NETLIST=$(FIXTURES)/clock_tile.v \
 	CHECK_TOP_SPEF=$(FIXTURES)/clock_top_balanced.spef CHECK_TILE_SPEF=$(FIXTURES)/clock_tile.spef
 must_refuse = mkdir -p $(CHECKS_BUILD)/bad; ! ( $(1) ) > $(CHECKS_BUILD)/bad/$(2).log 2>&1 \
+	&& { grep -q '^FIGURE' $(CHECKS_BUILD)/bad/$(2).log || { echo "FAIL: bad input $(2) was refused without its figure"; false; }; } \
 	&& grep '^FIGURE' $(CHECKS_BUILD)/bad/$(2).log | sed 's/$$/ (refused as it must be)/'
 
 check-bad-inputs: $(SEQ_COPIES)

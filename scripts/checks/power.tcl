@@ -3,10 +3,13 @@ source [file dirname [info script]]/flat_design.tcl
 
 # activity of one bench run over its window
 set activity [required CHECK_ACTIVITY]
-if {[file extension $activity] eq ".saif"} {
-  read_saif -scope $::env(CHECK_ACTIVITY_SCOPE) $activity
-} else {
-  read_vcd -scope $::env(CHECK_ACTIVITY_SCOPE) $activity
+set reader [expr {[file extension $activity] eq ".saif" ? "read_saif" : "read_vcd"}]
+
+# Some timers stop on a scope that the file lacks, where others annotate nothing: both count as no pin.
+if {[catch {$reader -scope $::env(CHECK_ACTIVITY_SCOPE) $activity} message]} {
+  puts [format "FIGURE activity_annotated_pins_%s 0" $::env(CHECK_RUN)]
+  puts "FAIL: $reader under the scope $::env(CHECK_ACTIVITY_SCOPE) stopped: $message"
+  exit 1
 }
 with_output_to_variable annotation {report_activity_annotation}
 puts $annotation

@@ -93,11 +93,6 @@ and an abstract with one pin moved.
 
 ## Known weaknesses of the own checks
 
-- Under the router's timer a power run whose activity file lacks the harness's scope stops in `read_saif` with
-  an error, before the check's own count of annotated pins, so that count's refusal (bad input `power-scope`)
-  is exercised only under sta. The run still fails.
-- The bad-input harness passes a refused check that prints no `FIGURE` line, since it reads the exit status of
-  the pipe that marks the lines.
 - The flat timing check reads worst slacks, which the router's timer and sta gave within 0.7 ps on the layouts
   of `a93f538`, but single port checks differed by up to 87 ps (scan outputs) between the two timers on the
   same files; the drop-in check therefore keeps sta for its flat sessions.
