@@ -37,6 +37,8 @@ run  change                                      overflow tracks/edges  setup / 
                                                  y 124 to 136 um
 2    pitch of two rows (kept)                    2 / 2                  +9.4 / +6.4          63.1%
 3    least-movement row fit, pitch of one        34 / 34                +9.3 / +9.5          63.0%
+4    run 2, south band at 40% register fill      4 / 4, vertical at     +9.6 / +8.3          62.9%
+                                                 x 49.6 to 54.6 um
 ===  ==========================================  =====================  ===================  ===========
 
 Run 1 spread the registers evenly and cleared every horizontal edge, but moved them far from their first
@@ -44,6 +46,17 @@ placement and added about 9% of wire, which overflowed vertically. Run 3 halved 
 pulled them down into the band that the configuration fan-out crosses, and overflowed there. Setup at global
 route fell by about 10 ps in run 2, because spacing the registers lengthens the wires between stages of one
 column (branch to LLR in symbol 2 went from 41 to 64 um).
+
+Run 4 came after the clean build below, on its synthesized netlist and with its thread counts. The south
+band's bins at y 4 to 9 um, under the M4 edge at (37.3, 11.7) um, held 85 to 98% of cells, of which 49 to 59%
+were the band's registers, since the band is sized for half of its sites in registers. At 40% the band took
+rows 8 to 38 in place of 8 to 32 and that edge cleared, but four vertical edges overflowed by one track each in
+the middle of the tile: three consecutive edges at x 49.6 to 50.2 um, y 158 to 160 um, and one on the VDD and
+VSS strap pair at x 54.3 to 54.6 um, y 125 um, crossed by nets of the branch and LLR columns and by a clock
+trunk net, which the tree routes at double spacing. Not kept. The edges of the clean build and of run 4 lie on
+or within two gcells of the M5 strap pairs (x 37.3, 48.6, 54.3 and 60.0 um), whose connections to the M2 rails put a
+via stack through M3 and M4 at every rail. The next change to judge there is that connection, against the
+tile's IR drop (0.56% against 0.75%).
 
 Result
 ------
