@@ -107,6 +107,18 @@ check-scan-shift: $(SCAN_BUILD)/tile/netlist.v $(SCAN_BUILD)/top/netlist.v
 	  $(call scan_flush,$(SCAN_BUILD)/top,36,tests/scan/scan_dut_top.sv,$(SCAN_BUILD)/top/netlist.v $(SCAN_BUILD)/tile/netlist.v \
 	    $(CHECKS_SRAM_MODEL),$$flops,--hierarchical $(abspath tests/tile_block.vlt))
 
+# run-time copies of the sequential Liberty, read by the power, clock tree and flat timing sessions
+# They stand ahead of the rules that need them, since make expands a rule's prerequisites as it reads it.
+CHECKS_SEQ_LIBRARIES := $(CHECKS_BUILD)/liberty
+# The kit's clock gate times its clock arc only under an enable condition, which can leave the registers behind a
+# gate untimed, so the run-time copies drop that condition, as sign-off does.
+SEQ_COPIES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT,$(CHECKS_SEQ_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(CHECKS_SEQ_LIBRARIES)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+.PHONY: check-libraries
+check-libraries: $(SEQ_COPIES)
+
 # idle against full-load power of the standard cells, from the bench's workload and idle runs on the netlists:
 # the routed ones with their typical parasitics once sign-off has run, else the synthesized ones with an ideal clock
 POWER_BUILD := $(CHECKS_BUILD)/power
@@ -159,16 +171,9 @@ check-power-ratio: $(POWER_BENCH) $(SEQ_COPIES)
 CHECKS_TIMER ?= sta -no_splash -exit
 # flat sessions of 750,000 instances, power included, in the router's timer where the tools name one
 FLAT_TIMER ?= $(CHECKS_TIMER)
-CHECKS_SEQ_LIBRARIES := $(CHECKS_BUILD)/liberty
 INSERTION_LIMIT_PS := 595
 SKEW_LIMIT_PS := 100
 
-# The kit's clock gate times its clock arc only under an enable condition, which can leave the registers behind a
-# gate untimed, so the run-time copies drop that condition, as sign-off does.
-SEQ_COPIES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT,$(CHECKS_SEQ_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-$(CHECKS_SEQ_LIBRARIES)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
-	mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
 # flat session: script, corner, mode, constraints, netlists and parasitics, report
 flat_session = mkdir -p $(dir $(6)); CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_SDC=$(4) $(5) CHECK_REPORT=$(6).txt \
