@@ -50,17 +50,19 @@ early-top: top-synth
 SIGNOFF_FLAGS ?= --record
 
 # Every level from a clean checkout to GDS, the whole sign-off of each level, every own check, and the hand-off
-# views with their drop-in check. Each item
-# runs even when one before it fails, and the last line counts them. The top reads the routed tile's views,
-# so they are not rebuilt from the placed tile.
+# views with their drop-in check. Each item runs even when one before it fails, and the last line counts them.
+# The top reads the routed tile's views, so they are not rebuilt from the placed tile. Items run in stages of
+# lanes side by side (scripts/signoff_lanes.sh): the tile's layout and views first; then the tile's sign-off
+# beside the top's layout and sign-off, which together take 8 + 6 threads of the sign-off command; then the run-time
+# Liberty copies that several checks read; then the power check beside the other checks and the drop-in check,
+# which builds the abstract and the Liberty; last the hand-off, which reads the power check's logs.
 OWN_CHECKS := check-reset-4state check-slvt check-floorplan-figures check-bitslice check-scan-shift \
 	check-power-ratio check-clock-tree check-flat-timing check-bad-inputs
 signoff: vectors
-	@failed=(); \
-	for item in tile-signoff top-gds top-signoff $(OWN_CHECKS) handoff check-dropin check-dropin-wrong-view; do \
-	  echo "=== $$item"; \
-	  $(MAKE) -o $(TILE_VIEW_DIR)/dfe_tile_slow.lib $$item || failed+=($$item); \
-	done; \
-	echo "failed: $${failed[*]:-none}"; \
-	[ $${#failed[@]} -eq 0 ]
+	@MAKE=$(MAKE) bash scripts/signoff_lanes.sh $(BUILD)/signoff-items -o $(TILE_VIEW_DIR)/dfe_tile_slow.lib \
+	  -- tile-gds tile-views-final \
+	  -- tile-signoff-built '|' top-gds top-signoff \
+	  -- check-libraries \
+	  -- check-power-ratio '|' $(filter-out check-power-ratio,$(OWN_CHECKS)) check-dropin check-dropin-wrong-view \
+	  -- handoff
 -include flow/handoff.mk

@@ -134,5 +134,11 @@ TILE_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions,corner
 tile-signoff-timing: tile-gds
 	signoff run signoff/dfe_tile.toml -j 8 --only $(TILE_SIGNOFF_TIMING) --out build/signoff/tile-timing
 
+TILE_SIGNOFF_RUN = signoff run signoff/dfe_tile.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/tile-full
 tile-signoff: tile-gds tile-views-final
-	signoff run signoff/dfe_tile.toml -j 6 $(SIGNOFF_FLAGS) --out build/signoff/tile-full
+	$(TILE_SIGNOFF_RUN)
+
+# the same run on the layout and views already built, which rewrites none of the tile's files while the top reads them
+.PHONY: tile-signoff-built
+tile-signoff-built:
+	$(TILE_SIGNOFF_RUN)
