@@ -53,15 +53,17 @@ SIGNOFF_FLAGS ?= --record
 # views with their drop-in check. Each item runs even when one before it fails, and the last line counts them.
 # The top reads the routed tile's views, so they are not rebuilt from the placed tile. Items run in stages of
 # lanes side by side (scripts/signoff_lanes.sh): the tile's layout and views first; then the tile's sign-off
-# beside the top's layout and sign-off, which together take 8 + 6 threads of the sign-off command; then the run-time
-# Liberty copies that several checks read; then the power check beside the other checks and the drop-in check,
-# which builds the abstract and the Liberty; last the hand-off, which reads the power check's logs.
+# beside the top's layout; then the top's sign-off, which reads the tile's sign-off report for power, IR drop and
+# levels, and so can't run beside it (two sign-off runs side by side also took 45 of the machine's 47 GB); then
+# the run-time Liberty copies that several checks read; then the power check beside the other checks and the
+# drop-in check, which builds the abstract and the Liberty; last the hand-off, which reads the power check's logs.
 OWN_CHECKS := check-reset-4state check-slvt check-floorplan-figures check-bitslice check-scan-shift \
 	check-power-ratio check-clock-tree check-flat-timing check-bad-inputs
 signoff: vectors
 	@MAKE=$(MAKE) bash scripts/signoff_lanes.sh $(BUILD)/signoff-items -o $(TILE_VIEW_DIR)/dfe_tile_slow.lib \
 	  -- tile-gds tile-views-final \
-	  -- tile-signoff-built '|' top-gds top-signoff \
+	  -- tile-signoff-built '|' top-gds \
+	  -- top-signoff \
 	  -- check-libraries \
 	  -- check-power-ratio '|' $(filter-out check-power-ratio,$(OWN_CHECKS)) check-dropin check-dropin-wrong-view \
 	  -- handoff
