@@ -10,18 +10,17 @@ feeders, a 100 MHz control ring, the histogram controllers and eight 256x32 SRAM
 
 ![dfe_tile routed (clean build of commit 2cb018c), 92 um by 211 um](doc/images/tile_routed.png)
 
-**Status.** Both levels pass the sign-off command on layouts built by `make signoff` from a clean checkout with
-an empty build folder (commit `2cb018c`): `SIGNOFF PASS dfe_tile` (27 checks passed, the rest not applicable)
-and `SIGNOFF PASS dfe_top` (29 passed), each with no router violation and DRC deck and LVS passing. Release runs
-of the sign-off command on the same layouts ended `SIGNOFF PASS dfe_tile` (28 passed, commit `4818d22`) and `SIGNOFF PASS dfe_top` (30 passed, commit
-`64f64a0`, which changed only this file and the hand-off's power path). The design
-is **not yet signed off** by the project's own rule, which asks for one `make signoff` run that passes at both
-levels with every own script. In that run every own script passed but the idle-against-full-load power check of
-that commit, which could not measure and was stopped. The power check as it now stands, every other own script,
-the hand-off and its drop-in check then passed on the same build at commits `4818d22` and `64f64a0`, whose
-layout inputs are those of `2cb018c` (SHA-256 content stamps). One `make signoff` run on a single commit is the
-next step. Still open: the tile's global route ends with 2 tracks of overflow on 2 edges, which the detailed
-router clears (record `runs/tile-05-column-pitch.rst`). Release 1.0 is not declared.
+**Status.** Both levels pass the sign-off command on the layouts of commit `2cb018c`, rebuilt unchanged by
+every later run: `SIGNOFF PASS dfe_tile` (27 passed) and `SIGNOFF PASS dfe_top` (29 passed), no router violation,
+DRC deck and LVS passing, and release runs at both levels passed on them (tile 28 passed at `4818d22` and again
+at `33f85f9`, top 30 passed at `64f64a0`). The design is **not yet signed off** by the project's rule, which
+asks for one `make signoff` run that passes at both levels with every own script. Two such runs from a clean
+checkout were each stopped by an ordering fault of the make files (record `runs/block-01-single-commit-runs.rst`):
+at `405b091` the power check found its Liberty copies missing (fixed in `3969318`); at `33f85f9`, where every own
+check, the hand-off and the drop-in check passed, the top's sign-off ran beside the tile's and failed power, IR
+drop and levels for want of the tile's report (fixed in `0bc5f74`). Still open: that one run, the top's release
+run, release 1.0, and the tile's global route, which ends with 2 tracks of overflow on 2 edges that the detailed
+router clears (record `runs/tile-05-column-pitch.rst`, row in `signoff/pending`). Release 1.0 is not declared.
 
 **RTL freeze** is declared at commit `33bcb19`, the RTL that both layouts were built from. From here an RTL
 change needs a reason from a report, a review or a failing test.
@@ -113,7 +112,7 @@ reset check, and shows each own check refusing its bad input.
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-views` | the tile's abstract and timing views for the top |
 | `make tile-signoff`, `make top-gds`, `make top-signoff` | each level to GDS and its whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, every own check, the hand-off and its drop-in check; `SIGNOFF_FLAGS=--release` after a recording run |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, every own check, the hand-off and its drop-in check, in stages of lanes with a log per item in `build/signoff-items`; `SIGNOFF_FLAGS=--release` after a recording run |
 | `make check-*` | the project's own checks (reset, SLVT share, floorplan figures, bit slices, scan shift, clock tree, flat timing, power ratio, bad inputs, drop-in) |
 | `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, power figures); see the integration notes |
 
