@@ -6,14 +6,12 @@ GDS, a LEF abstract, Liberty timing views at three corners, a netlist with paras
 mode and power figures, all written by ``make handoff`` into ``build/handoff``. The block is placed and timed
 from these views alone and is never opened.
 
-Figures here come from three sources, each named where it is used. The layouts are those of commit
-``2cb018c``, built by ``make signoff`` from a clean checkout, whose whole sign-off runs are ``top-full`` and
-``tile-full``. The project's own checks, the power check (``make check-power-ratio``) among them, ran on the
-same layouts at commit ``4818d22``, whose layout inputs are unchanged since ``2cb018c``. The views and the
-drop-in check are from ``make handoff`` and ``make check-dropin`` on that same build at commit ``64f64a0``,
-whose scripts and make files are those of ``4818d22`` but for the folder that ``make handoff`` reads the power
-logs from. When the layouts are rebuilt, the same targets write every view again, and the figures below are to
-be taken again from their logs (named in the section Views).
+Every figure here comes from one run: ``make signoff`` at commit ``d046185``, the commit of release 1.0, from
+a clean checkout with an empty build folder. It built both layouts, whose whole sign-off runs are ``top-full``
+and ``tile-full``, ran the project's own checks on them, the power check (``make check-power-ratio``) among
+them, then the drop-in check (``make check-dropin``) and ``make handoff``, which wrote the views. When the
+layouts are rebuilt, the same targets write every view again, and the figures below are to be taken again from
+their logs (named in the section Views).
 
 Outline and placement
 ---------------------
@@ -160,7 +158,7 @@ Scan is full, with 36 chains and one enable, ``scan_en``. Shift runs both clocks
 high. In functional mode ``scan_en`` must be held low, and the delivered constraints hold it so by case
 analysis. Chain 3 holds the ring-domain registers and is clocked by ``ring_clk``; every other chain is on
 ``core_clk``, so no chain mixes clocks. The lengths are those of the stitched layouts (the top's placement
-log and the tile's, commit ``2cb018c``). The own scan shift check flushed all 36 chains, 100,926 flops, on
+log and the tile's, commit ``d046185``). The own scan shift check flushed all 36 chains, 100,926 flops, on
 netlists written from both layouts.
 
 ==================================  =====================  =====================================
@@ -269,7 +267,7 @@ FF      266.8 ps             320.4 ps
 Power
 -----
 
-Power is from the power check (``make check-power-ratio`` at commit ``4818d22``) on the routed netlists of the
+Power is from the power check (``make check-power-ratio`` at commit ``d046185``) on the routed netlists of the
 sign-off runs ``top-full`` and ``tile-full`` with their TT parasitics, at TT. Full load is the testbench's
 sustained workload and idle its idle run, each over the window that the run names (103 to 1,357 ns and 144 to
 506 ns), and all 3,050,975 pins took their activity from the run. The block has one supply, so each figure is
@@ -294,9 +292,6 @@ load and 34.903 mW idle.
 
 ``make handoff`` reads the same two logs through the make variable ``HANDOFF_POWER_LOGS`` (full load first)
 into ``power/dfe_top_power.txt``. Without them it stops with the name of the missing log and writes no figure.
-On this build the first ``make handoff`` stopped so, because its make file named a folder that the power check
-does not write. At commit ``64f64a0`` the variable names the check's own folder, and ``make handoff`` then wrote
-the power figures and the ``MANIFEST`` over the views already made.
 
 Drop-in check
 -------------
@@ -324,7 +319,7 @@ bound that the script states for each corner. What the views cannot carry at a p
 
 The bound was set on the layouts of ``a93f538``, whose largest difference at a port, output hold aside, was
 20.3 ps at SS (the tiles' scan inputs, hold) and 11.6 ps at FF (the tiles' scan outputs, setup), with a quarter
-added for rebuilt layouts: 25 ps at SS and 15 ps at FF. On the layouts of ``2cb018c`` the largest such
+added for rebuilt layouts: 25 ps at SS and 15 ps at FF. On the layouts of ``d046185`` the largest such
 difference is 22.3 ps at SS and 10.1 ps at FF, at the same ports. Output hold is allowed 4% of the output's
 late clock-to-output delay on top. The longest such delay, 1,695.5 ps at SS and 903.6 ps at FF
 (``ring_out_reset_done``, which crosses the die), read 61.0 ps and 35.6 ps optimistic, within 3.6% and 3.9% of

@@ -98,6 +98,24 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - 0
      - 0
      - 6,350 (top cells)
+   * - `block-01-single-commit-runs.rst`_
+     - tile
+     - make signoff at d046185 from a clean checkout, SIGNOFF PASS, every own check passing; release run SIGNOFF PASS
+     - +28.0
+     - 0
+     - +13.7 (FF)
+     - 2 tracks, 2 edges
+     - 0
+     - 12,036
+   * - `block-01-single-commit-runs.rst`_
+     - top
+     - make signoff at d046185 from a clean checkout, SIGNOFF PASS, every own check passing; release run SIGNOFF PASS
+     - +68.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 6,350 (top cells)
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
@@ -107,3 +125,4 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _top-07-signed-off.rst: top-07-signed-off.rst
 .. _tile-05-column-pitch.rst: tile-05-column-pitch.rst
 .. _top-08-sram-stack.rst: top-08-sram-stack.rst
+.. _block-01-single-commit-runs.rst: block-01-single-commit-runs.rst

@@ -6,32 +6,35 @@ two Gray-coded hard bits and two 3-bit LLR magnitudes to the port's FEC decoder.
 1.1068 GHz as a lane tile (`dfe_tile`), hardened once and placed eight times, and a top (`dfe_top`) with the
 feeders, a 100 MHz control ring, the histogram controllers and eight 256x32 SRAMs.
 
-![dfe_top routed (clean build of commit 2cb018c): eight lane tiles in one row, two SRAMs stacked beside the tiles in each of the four macro channels, the feeders and the clock trunk in the south strip](doc/images/top_routed.png)
+![dfe_top routed: eight lane tiles in one row, two SRAMs stacked beside the tiles in each of the four macro channels, the feeders and the clock trunk in the south strip](doc/images/top_routed.png)
 
-![dfe_tile routed (clean build of commit 2cb018c), 92 um by 211 um](doc/images/tile_routed.png)
+![dfe_tile routed, 92 um by 211 um](doc/images/tile_routed.png)
 
-**Status.** Both levels pass the sign-off command on the layouts of commit `2cb018c`, rebuilt unchanged by
-every later run: `SIGNOFF PASS dfe_tile` (27 passed) and `SIGNOFF PASS dfe_top` (29 passed), no router violation,
-DRC deck and LVS passing, and release runs at both levels passed on them (tile 28 passed at `4818d22` and again
-at `33f85f9`, top 30 passed at `64f64a0`). The design is **not yet signed off** by the project's rule, which
-asks for one `make signoff` run that passes at both levels with every own script. Two such runs from a clean
-checkout were each stopped by an ordering fault of the make files (record `runs/block-01-single-commit-runs.rst`):
-at `405b091` the power check found its Liberty copies missing (fixed in `3969318`); at `33f85f9`, where every own
-check, the hand-off and the drop-in check passed, the top's sign-off ran beside the tile's and failed power, IR
-drop and levels for want of the tile's report (fixed in `0bc5f74`). Still open: that one run, the top's release
-run, release 1.0, and the tile's global route, which ends with 2 tracks of overflow on 2 edges that the detailed
-router clears (record `runs/tile-05-column-pitch.rst`, row in `signoff/pending`). Release 1.0 is not declared.
+The pictures are drawn by `scripts/layout_picture.tcl` from the final DEFs of the clean build of commit `2cb018c`;
+the clean run of the release (below) rebuilt both DEFs identical byte for byte.
+
+**Status: signed off, release 1.0.** One `make signoff` run at commit `d046185`, from a clean checkout with an
+empty build folder, HOME empty and pinned thread counts, built both levels to GDS and gave
+`SIGNOFF PASS dfe_tile: 27 passed` and `SIGNOFF PASS dfe_top: 29 passed`; every own check passed (reset,
+SLVT share, floorplan figures, bit slices, scan shift, power ratio, clock tree, flat timing in both modes at SS and
+FF, bad inputs, drop-in and wrong views), and `make handoff` wrote every view (record
+`runs/block-01-single-commit-runs.rst`, 2 h 10 min). On that build `signoff run --release` passed at both levels:
+`SIGNOFF PASS dfe_top: 30 passed` and `SIGNOFF PASS dfe_tile: 28 passed`. **Release 1.0 is declared at commit `d046185`**, the
+commit of that run, whose layouts, views and figures the table below gives. Open: the tile's global route ends
+with 2 tracks of overflow on 2 edges that the detailed router clears with no violation (record
+`runs/tile-05-column-pitch.rst`, row in `signoff/pending`); the top's global route has none.
 
 **RTL freeze** is declared at commit `33bcb19`, the RTL that both layouts were built from. From here an RTL
 change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layouts and sign-off runs come from `make signoff` at commit `2cb018c` (RTL of `33bcb19`) in a clean checkout,
-118 minutes. Sign-off run folders are `build/signoff/tile-full` and `build/signoff/top-full`, figures in
-`runs/signoff.csv`. The own checks marked (1) are from that run; those marked (2) ran on the same build at commit `4818d22`
-(the drop-in check at `64f64a0`). Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV and 27/8 ps of
-uncertainty. Figures that rest on the SRAM's typical-only model (top power, top IR drop) are estimates.
+Every figure of this table comes from the clean run of `make signoff` at commit `d046185` (record
+`runs/block-01-single-commit-runs.rst`): sign-off run folders `build/signoff/tile-full` and `build/signoff/top-full`,
+figures in `runs/signoff.csv`, and the own checks' logs in `build/signoff-items`. The bench figures are those
+that the sign-off's bench check printed in that run. Timing is at SS (0.63 V, 100 C) for setup and every corner
+for hold, with 5% OCV and 27/8 ps of uncertainty. Figures that rest on the SRAM's typical-only model (top power,
+top IR drop) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,26 +42,26 @@ uncertainty. Figures that rest on the SRAM's typical-only model (top power, top 
 | port-to-port latency | at most 16 cycles | 13 | bench `workload` |
 | tile setup / hold, routed, extracted | met | +28.0 ps / +13.7 ps (FF) | tile sign-off |
 | top setup / hold, routed, on the tile's views | met | +68.9 ps / +7.0 ps (FF) | top sign-off |
-| flat timing across both levels, both modes | met | func: setup +31.3 ps SS, hold +23.8 ps SS, +6.6 ps FF; shift: setup +161.0 ps SS, hold +23.8 ps SS, +6.6 ps FF | own flat timing check (1) |
-| clock insertion from `core_clk`, all registers and SRAMs, flat | at most 595 ps | 516.2 ps SS, 330.6 ps FF | own clock tree check (1) |
-| clock skew, all registers and SRAMs of the block, flat | at most 100 ps | 45.2 ps SS, 45.8 ps FF | own clock tree check (1) |
-| port registers against their clock's mean | within 30 ps | tile 19.3 ps, top 18.2 ps (SS) | sign-off clocks |
+| flat timing across both levels, both modes | met | func: setup +31.3 ps SS, hold +23.8 ps SS, +6.6 ps FF; shift: setup +161.0 ps SS, hold +23.8 ps SS, +6.6 ps FF | own flat timing check |
+| clock insertion from `core_clk`, all registers and SRAMs, flat | at most 595 ps | 516.2 ps SS, 330.6 ps FF | own clock tree check |
+| clock skew, all registers and SRAMs of the block, flat | at most 100 ps | 45.2 ps SS, 45.8 ps FF | own clock tree check |
+| port registers against their clock's mean | within 30 ps | tile 19.3 ps, top 18.2 ps (worst corner, FF) | sign-off clocks |
 | clock slew at registers, TT | at most 60 ps | tile 51.8 ps, top 25.5 ps | sign-off clocks |
 | static IR drop | 0.75% tile, 2.25% top | tile 0.56% VDD, 0.52% VSS; top 1.75% VDD, 1.40% VSS, tiles included (estimate) | sign-off ir |
-| idle against full-load power, standard cells | at most 15% | 1.93%: block 521.1 mW at full load, 10.1 mW idle (one tile 0.85%, top alone 20.96%), all 3,050,975 pins annotated, TT, SRAMs left out | own power check (2) |
+| idle against full-load power, standard cells | at most 15% | 1.93%: block 521.1 mW at full load, 10.1 mW idle (one tile 0.85%, top alone 20.96%), all 3,050,975 pins annotated, TT, SRAMs left out | own power check |
 | power, bench workload | reported | tile 52.4 mW; block 476.7 mW, eight tiles and SRAMs included (estimate) | sign-off power |
-| SLVT share, each level | at most 35% | tile 17.15%, top 0% | own SLVT check (1) |
-| tile starting utilization | 58% | 58.0% | own floorplan check (1) |
-| plain channels between tiles | at most 10 um | 4.336 um | own floorplan check (1) |
-| bit-slice, column registers in their column | at least 95% | 100.0% (9,796 of 9,796, routed) | own bit-slice check (1) |
+| SLVT share, each level | at most 35% | tile 17.15%, top 0% | own SLVT check |
+| tile starting utilization | 58% | 58.0% | own floorplan check |
+| plain channels between tiles | at most 10 um | 4.336 um | own floorplan check |
+| bit-slice, column registers in their column | at least 95% | 100.0% (9,796 of 9,796, routed) | own bit-slice check |
 | die area (goal) | tile at most 19,450 um2, top at most 196,200 um2 | 19,449.7 um2, 196,182 um2 | sign-off goals |
-| scan chains flushed, netlists from both layouts | 36 of 36 | 36 of 36; 100,926 flops (tile alone 4 of 4, 11,441) | own scan shift check (1) |
-| no control output unknown after reset, four-state | 0 | 0 | own reset check (1) |
+| scan chains flushed, netlists from both layouts | 36 of 36 | 36 of 36; 100,926 flops (tile alone 4 of 4, 11,441) | own scan shift check |
+| no control output unknown after reset, four-state | 0 | 0 | own reset check |
 | line / branch coverage | at least 90% | top 99.7% / 99.6%; tile 100% / 100% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (both levels) | sign-off mutants |
 | router violations, DRC deck, LVS | 0 | 0, 0, pass at both levels | sign-off routing, drc, lvs |
-| global route overflow before detailed routing | none | top 0; tile 2 tracks on 2 edges (open) | flow logs, records `top-08`, `tile-05` |
-| hand-off views drop in, port timing against the routed block | within 25 ps SS, 15 ps FF | pass: 11,900 port checks at each corner, within 22.3 ps (SS) and 10.1 ps (FF), output hold within 4% of its clock-to-output delay; two wrong views refused | own drop-in check (2) |
+| global route overflow before detailed routing | none | top 0; tile 2 tracks on 2 edges (open) | global route logs of the run, records `top-08`, `tile-05` |
+| hand-off views drop in, port timing against the routed block | within 25 ps SS, 15 ps FF | pass: 11,900 port checks at each corner, within 22.3 ps (SS) and 10.1 ps (FF), output hold within 4% of its clock-to-output delay; two wrong views refused | own drop-in check |
 
 The size check of the sign-off command passes at 72,314 tile and 26,214 top cells (limits 81,000 and 48,000).
 Against the requirements' estimates the design is larger:
@@ -73,8 +76,9 @@ The specification's section Sizes gives the cells of every unit, counted on the 
 ## Hand-off
 
 `make handoff` writes the delivery into `build/handoff` from the routed databases and sign-off runs of both
-levels, and `doc/integration.rst` is the chip owner's manual for it. On the clean build it took about eight minutes
-and wrote 17 files with a checksum list (`MANIFEST`):
+levels, and `doc/integration.rst` is the chip owner's manual for it. In the clean run of commit `d046185` it
+wrote 17 files with a checksum list (`MANIFEST`); the views it needs are built first for the drop-in check, which
+took 34 minutes of that run:
 
 | view | file |
 |---|---|
