@@ -82,6 +82,10 @@ router violations, DRC deck, LVS           0, pass, pass                   0, pa
 bit-slice, registers in their column       9,796 of 9,796                  9,796 of 9,796
 =========================================  ==============================  ==============================
 
+Correction: the row of port registers gives 19.3 ps for this layout under SS, but that figure is the worst of
+the three corners, at FF; at SS the sign-off's clocks check gives 13.7 ps and at TT 14.6 ps (clean run of
+``d046185``, whose layout is this one byte for byte). Record tile-04's 15.0 ps was not read again for its corner.
+
 The whole sign-off run (``build/signoff/tile-full``) ended::
 
     SIGNOFF PASS dfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
