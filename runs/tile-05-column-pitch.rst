@@ -39,6 +39,8 @@ run  change                                      overflow tracks/edges  setup / 
 3    least-movement row fit, pitch of one        34 / 34                +9.3 / +9.5          63.0%
 4    run 2, south band at 40% register fill      4 / 4, vertical at     +9.6 / +8.3          62.9%
                                                  x 49.6 to 54.6 um
+5    clean build, M3 and M4 grid pads on track   6 / 6, vertical at     +13.0 / +8.4         not read
+                                                 x 26 to 52 um
 ===  ==========================================  =====================  ===================  ===========
 
 Run 1 spread the registers evenly and cleared every horizontal edge, but moved them far from their first
@@ -57,6 +59,17 @@ trunk net, which the tree routes at double spacing. Not kept. The edges of the c
 or within two gcells of the M5 strap pairs (x 37.3, 48.6, 54.3 and 60.0 um), whose connections to the M2 rails put a
 via stack through M3 and M4 at every rail. The next change to judge there is that connection, against the
 tile's IR drop (0.56% against 0.75%).
+
+Run 5 came after the clean run of release 1.0 (commit ``d046185``), in a scratch build from the same commit,
+and changed only the M2-to-M5 connection of the grid: its intermediate M3 and M4 pads were put on their
+layers' tracks (the grid's on-grid option for M3 and M4). The generated stack's M4 pad is one wire wide
+(0.024 um) and sits on the M2 rail, whose 0.27 um spacing falls off the 0.048 um M4 track grid, so such a pad
+can take two M4 tracks in place of one. The change raised the global router's M4 resource by 1.0% (571,057 to
+576,881) and M3's by 1.0%, and the M4 edge cleared, but the layout, placed anew around the changed grid, ended
+global route with 6 tracks on 6 vertical edges (M3 4, M5 2): five of them in the congestion report at x 26 to
+52 um, y 125 to 177 um, the band of the branch and LLR columns where run 4 also overflowed, none on a strap
+pair. Setup and hold at global route read +13.0 and +8.4 ps (the clean build +9.4 and +6.4 ps). Not kept:
+the overflow rose from 2 to 6 tracks, and it now lies in the register band, not at the grid.
 
 Result
 ------
