@@ -74,7 +74,7 @@
       "+test=seam",
       "+test=overflow",
       "+test=saturation",
-      "+test=histogram"
+      "+test=histogram", "+test=handshake"
     ],
     "timescale": "1ns/1ps"
   },

@@ -150,6 +150,9 @@ module dfe_tb;
       $display("run %s: %0d core and %0d ring cycles do not fit the bench", test, n_core, n_ring);
       return 1'b0;
     end
+    // a run may name its own core clock, slower than the target, to stretch the core side against the ring
+    if (meta[3][2] && int'(meta[2]) >= half_ps)
+      half_ps = int'(meta[2]);
     if (int'(meta[2]) != half_ps) begin
       $display("run %s: vectors made for a half period of %0d ps, clock runs at %0d ps", test, meta[2], half_ps);
       return 1'b0;

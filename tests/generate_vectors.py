@@ -531,7 +531,15 @@ def load_model(model_root):
 def generate(name, outdir, model_root, half_ps):
     started = time.time()
     case = load_case(name)
+    own_period = getattr(case, "CORE_PERIOD_NS", None)
+    if own_period is not None:
+        own_half_ps = int(math.floor(own_period * 1000 / 2 + 0.5))
+        if own_half_ps < half_ps:
+            raise ValueError(f"a run's own core clock may only be slower than {2 * half_ps} ps")
+        half_ps = own_half_ps
     run = Run(name, case.CORE_CYCLES, getattr(case, "SEED", 1), half_ps)
+    if own_period is not None:
+        run.figures |= 4
     case.build(run)
     stimulus = run.stimulus()
     model = load_model(model_root)

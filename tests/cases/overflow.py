@@ -1,4 +1,4 @@
-CORE_CYCLES = 1000
+CORE_CYCLES = 2300
 SEED = 707
 
 # the design review's case S3
@@ -10,6 +10,18 @@ def word(run, config, previous, low, jitter=2):
     ys = run.clean_ys(levels, config, jitter=jitter)
     for n in low:
         ys[n] = run.low_margin_y(config)
+    return run.word_from_ys(ys, config, previous)
+
+
+def nearest(y, config):
+    return min(range(4), key=lambda j: abs(y - config["target"][j]))
+
+
+def sweep_word(run, config, previous, low, winning):
+    levels = [run.rng.randrange(4) for _ in range(48)]
+    ys = run.clean_ys(levels, config)
+    for n in low:
+        ys[n] = run.rng.choice(winning) if run.rng.random() < 0.6 else run.low_margin_y(config)
     return run.word_from_ys(ys, config, previous)
 
 
@@ -101,3 +113,37 @@ def build(run):
         run.command(r + lane, lane, "flag_read")
     for lane in range(8):
         run.poll(r + 12 + lane, lane, 0)
+
+    # thresholds off the targets' midpoints, so that an alternate can be the nearer target and win its pair
+    r += 30
+    first = 0
+    for lane in range(8):
+        offset = 8 if lane % 2 else -8
+        config = run.config(tap=run.rng.randint(-8, 8), thresh=(-32 + offset, offset, 32 + offset), theta=6,
+                            shift=(3, 4, 4, 3))
+        cmd, ready = run.apply(r + lane, lane, config)
+        first = max(first, ready)
+
+    # every lane: each pair reaches each re-estimator port, as the last candidate that the port takes
+    for lane in range(8):
+        config = run.config_at(lane, first + 2)
+        winning = [y for y in range(-64, 64) if run.margin(y, config) < config["theta"]
+                   and nearest(y, config) != run.level(y, config)]
+        cycle = first + 2
+        previous = 1
+        for _ in range(3):
+            for port in range(4):
+                for q in range(port, 23):
+                    pairs = sorted(run.rng.sample(range(q), port)) + [q]
+                    later = list(range(q + 1, 23))
+                    pairs += run.rng.sample(later, min(len(later), run.rng.randrange(5)))
+                    low = []
+                    for pair in pairs:
+                        kind = run.rng.randrange(3)
+                        if kind in (0, 2):
+                            low.append(2 * pair + 1)
+                        if kind in (1, 2):
+                            low.append(2 * pair + 2)
+                    samples, previous = sweep_word(run, config, previous, low, winning)
+                    run.put(lane, cycle, samples)
+                    cycle += 1
