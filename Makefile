@@ -21,6 +21,7 @@ model-test:
 # bench vectors from the reference model
 vectors:
 	python3 tests/generate_vectors.py $(BUILD)/vectors
+	python3 tests/generate_tile_vectors.py $(BUILD)/vectors
 
 clean-vectors:
 	rm -rf $(BUILD)/vectors
@@ -37,6 +38,7 @@ ci:
 
 -include scripts/checks/checks.mk
 -include tools/checks.mk
+-include scripts/checks/gate_power.mk
 
 # constraints and taps before routing, every level
 early-tile: tile-place
