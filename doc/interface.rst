@@ -46,7 +46,7 @@ port               direction  width  meaning
 ``in_data``        in         336    sample ``n`` at ``[n*7 +: 7]``
 ``out_valid``      out        1      soft output word valid
 ``out_data``       out        384    symbol ``n`` at ``[n*8 +: 8]``, same byte layout as ``fec_data``
-``cfg_load``       in         1      one-cycle pulse: take the ``cfg_`` fields for the next word onwards
+``cfg_load``       in         1      load pulse: the word of this cycle and every later word use the ``cfg_`` fields
 ``cfg_tap``        in         6      tap ``h``, signed
 ``cfg_thresh``     in         21     ``t_j`` at ``[7j +: 7]``, signed, j = 0 to 2
 ``cfg_target``     in         28     ``v_j`` at ``[7j +: 7]``, signed, j = 0 to 3
@@ -65,6 +65,20 @@ port               direction  width  meaning
 Every tile output is driven by a register. In the RTL ``scan_out`` is tied low; the chains are stitched after
 placement.
 
+A word presented on ``in_`` in cycle ``c`` leaves on ``out_`` in cycle ``c + 11``, with its flag count on
+``stat_flags``. A word uses exactly one configuration set, the ``cfg_`` fields of the last cycle, at or before
+its own, in which ``cfg_load`` or the registered reset was high. Several loads may follow in consecutive cycles,
+and each word takes the set of its own cycle. In every other cycle the ``cfg_`` ports may change freely, and no
+word sees them.
+
+``rst_n`` low in cycle ``c`` resets the tile in cycle ``c + 1`` (the registered reset), however short the pulse.
+Every word presented up to the last low cycle ``d`` that has not yet left is dropped, as is the word of cycle
+``d + 1``. The first word accepted is the one of cycle ``d + 2``, and it starts a new sequence: it has no
+predecessor for the seam pick. ``out_valid``, ``stat_valid`` and ``hist_valid`` are low from cycle ``c + 2``
+until that word or a later one leaves. Every configuration copy loads the ``cfg_`` ports in each cycle of the
+registered reset, so after the reset the tile holds the set on the ports in cycle ``d + 1``. The top holds its
+reset values there.
+
 Timing at the ports
 -------------------
 
@@ -73,6 +87,9 @@ A word presented on ``rx_`` in cycle ``c`` (sampled at the edge that ends it) le
 while ``fec_valid`` is low. ``fec_valid`` is low from the cycle after ``fec_reset_done`` falls until the
 thirteenth cycle after it rises, when the first accepted word can appear. A ring frame presented in ring cycle ``r`` leaves on ``ring_out`` in ring cycle
 ``r + 8``.
+
+``core_clk`` may run slower than 1.1068 GHz. Every figure in core cycles stays as stated, and a command takes
+as many ring cycles as its handshake needs (see Command handshake).
 
 Ring frame
 ----------
@@ -134,6 +151,20 @@ code   command             effect in the core domain
 5      flag read           ``RESULT`` gets the flag counter
 6      flag preload        the flag counter is set to ``DATA``
 =====  ==================  =================================================================
+
+Command handshake
+-----------------
+
+A node that takes a ``CMD`` write raises its request at that ring edge and shows ``busy``. The request reaches
+the core side through a two-stage synchronizer, and the core side acts on it in the cycle after it arrives. The
+core side raises its acknowledge at the edge at which it has finished: for an apply, a flag read or a flag
+preload, the edge at which it acts; for a histogram clear or preload, the edge at which the SRAM is written; for
+a histogram read, the edge at which the bin's count is in the core copy of ``RESULT``, one cycle after the SRAM
+read. The node sees the acknowledge through its own two-stage synchronizer, copies the result of a read command,
+and drops its request. The acknowledge falls when the dropped request reaches the core side, and the command ends
+(``busy`` low, ``done`` high) at the ring edge at which the node sees it fall. A histogram access waits at most
+three core cycles for the histogram updates, so at 1.1068 GHz every acknowledge rises within the ring cycle of
+its request.
 
 Requests that meet
 ------------------
