@@ -26,12 +26,12 @@ vectors:
 clean-vectors:
 	rm -rf $(BUILD)/vectors
 
-# sign-off function group on both levels
+# sign-off function group on both levels; the tile's coverage runs its own testbench beside the top's
 bench-top: vectors
 	signoff run signoff/dfe_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-top
 
 bench-tile: vectors
-	signoff run signoff/dfe_tile.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-tile
+	signoff run signoff/dfe_tile.toml -j $(THREADS) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci-tile
 
 ci:
 	bash scripts/run_checks.sh
