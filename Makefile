@@ -13,6 +13,7 @@ include flow/stamps.mk
 -include tools/top.mk
 -include flow/dfe_tile.mk
 -include flow/dfe_top.mk
+-include scripts/checks/proofs.mk
 
 # reference model
 model-test:
