@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # every landing: function group, tile flow through global placement, equivalence, early sign-off, floorplan
-# checks, the four-state reset check, and each own check on the bad input that it must refuse
+# checks, the four-state reset check, the mutant proofs, and each own check on the bad input that it must refuse
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,7 +26,7 @@ step() {
 # tools the checks need
 need_tools() {
     local missing=0
-    for tool in python3 make signoff verilator openroad yosys; do
+    for tool in python3 make signoff verilator openroad yosys sby z3; do
         if ! command -v "$tool" >/dev/null; then
             echo "missing tool: $tool"
             missing=1
@@ -46,6 +46,8 @@ step tile-floorplan make -s tile-check
 step early-tile make -s early-tile
 step early-top make -s early-top
 step reset-4state make -s check-reset-4state
+step mutant-proofs make -s check-mutant-proofs
+step mutant-proofs-bad make -s check-mutant-proofs-bad
 step bad-inputs make -s check-bad-inputs
 
 echo
