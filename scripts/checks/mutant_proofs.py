@@ -13,8 +13,9 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-RTL = sorted((ROOT / "rtl/common").glob("*_pkg.sv")) + sorted(
-    path for folder in ("rtl/common", "rtl/tile") for path in (ROOT / folder).glob("*.sv") if not path.name.endswith("_pkg.sv"))
+FOLDERS = ("rtl/common", "rtl/tile", "rtl/top")
+RTL = sorted(path for folder in FOLDERS for path in (ROOT / folder).glob("*_pkg.sv")) + sorted(
+    path for folder in FOLDERS for path in (ROOT / folder).glob("*.sv") if not path.name.endswith("_pkg.sv"))
 PROOFS = ROOT / "tests/proofs"
 CELL_MODEL = PROOFS / "clock_gate_cell.sv"
 STATE_CELLS = ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$ff")
@@ -125,29 +126,41 @@ def reference(side, name):
     return f"{side}." + ".".join(part if re.fullmatch(r"\w+(\[\d+\])*", part) else f"\\{part} " for part in name.split("."))
 
 
-def write_miter(case, folder, module, ports, state):
+def related(case, state):
+    # A name with * stands for every register that it matches, and {original} and {mutant} in its relation for
+    # that register of each copy. The first name that matches a register gives its relation.
     relations = {}
     for name, relation in case.get("relations", {}).items():
-        owner = [register for register, names in state.items() if name in names]
+        pattern = re.compile(re.escape(name).replace(r"\*", ".*"))
+        owner = [register for register, names in state.items() if any(pattern.fullmatch(held) for held in names)]
         if not owner:
             raise ProofError(f"the relation of {name} names no register of the scope")
-        relations[owner[0]] = relation
+        for register in owner:
+            text = relation.replace("{original}", reference("original", register))
+            relations.setdefault(register, text.replace("{mutant}", reference("mutant", register)))
+    return relations
+
+
+def write_miter(case, folder, module, ports, state):
+    relations = related(case, state)
     inputs = [(name, width) for name, direction, width in ports if direction == "input"]
     outputs = [(name, width) for name, direction, width in ports if direction == "output"]
-    if ("core_clk", 1) not in inputs or ("reset", 1) not in inputs:
-        raise ProofError("the scope needs the ports core_clk and reset")
+    clock = case.get("clock", "core_clk")
+    reset = case.get("reset", "reset")
+    if (clock, 1) not in inputs or (reset, 1) not in inputs:
+        raise ProofError(f"the scope needs the ports {clock} and {reset}")
     lines = ["module mutant_proof ("]
     lines += [f"  input logic [{width - 1}:0] {name}," for name, width in inputs[:-1]]
     lines += [f"  input logic [{inputs[-1][1] - 1}:0] {inputs[-1][0]}", ");", ""]
     for side in ("original", "mutant"):
         lines += [f"  logic [{width - 1}:0] {side}_{name};" for name, width in outputs]
-    lines += ["", "  logic started = 1'b0;", "", "  always_ff @(posedge core_clk) begin", "    started <= 1'b1;", "  end", ""]
+    lines += ["", "  logic started = 1'b0;", "", f"  always_ff @(posedge {clock}) begin", "    started <= 1'b1;", "  end", ""]
     for side, instance in (("original", module), ("mutant", f"{module}_mutant")):
         connections = [f"    .{name} ({name})" for name, _ in inputs] + [f"    .{name} ({side}_{name})" for name, _ in outputs]
         lines += [f"  {instance} {side} (", ",\n".join(connections), "  );", ""]
 
     # both copies start from one state, with the reset asserted at the first clock edge
-    lines += ["  always_comb begin", "    if (!started) begin", "      assume (reset);"]
+    lines += ["  always_comb begin", "    if (!started) begin", f"      assume ({reset});"]
     lines += [f"      assume ({reference('original', name)} == {reference('mutant', name)});" for name in state]
     lines += ["    end", "  end", ""]
     lines += ["  always_comb begin"]
@@ -300,9 +313,8 @@ def prove(case_path, build, timeout):
         if run(["yosys", "-q", "-l", "miter.log", "miter.ys"], folder, folder / "miter.out", remaining()) != 0:
             raise ProofError(f"the miter does not build, see {folder}/miter.log")
         kept_bits = set()
-        for register, names in state.items():
-            if any(name in case.get("relations", {}) for name in names):
-                kept_bits.update(wires[register])
+        for register in related(case, state):
+            kept_bits.update(wires[register])
         merge_registers(folder, wires, kept_bits, case.get("cuts", []))
 
         depth = case.get("depth", 1)
