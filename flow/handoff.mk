@@ -172,9 +172,13 @@ dropin_parent = mkdir -p $(DROPIN); CHECK_CORNER=$(1) CHECK_BLOCK_LEF=$(2) CHECK
 	openroad -threads 1 -exit -no_splash scripts/checks/dropin.tcl > $(4).log 2>&1; status=$$?; \
 	grep -E '^(FAIL|Error|dropin)' $(4).log; [ $$status -eq 0 ] && mv $(4).part $(4)
 
+# Ports that the functional constraints hold by case analysis (scan_en) are left out of the comparison, since
+# a constant port's slack has no meaning in that mode.
+DROPIN_CONSTANT_PORTS := $(shell sed -n 's/^ *set_case_analysis [01] \[get_ports \([a-z_]*\)\]$$/\1/p' $(HANDOFF_SDC_func))
+
 # comparison: corner, parent report
 dropin_compare = python3 scripts/checks/dropin_compare.py --corner $(1) --bound $(DROPIN_BOUND_PS_$(1)) --early $(DROPIN_EARLY_SHARE) \
-	$(DROPIN)/flat-$(1).ports $(DROPIN)/nominal-$(1).ports $(2)
+	$(addprefix --constant ,$(DROPIN_CONSTANT_PORTS)) $(DROPIN)/flat-$(1).ports $(DROPIN)/nominal-$(1).ports $(2)
 
 $(DROPIN)/flat-%.ports: $(DROPIN_SEQ_COPIES) $(HANDOFF_SDC_func) $(HANDOFF_TOP_SIGNOFF)/layout/final.v \
 	  $(HANDOFF_TILE_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef $(HANDOFF_TILE_SIGNOFF)/parasitics/%.spef \

@@ -41,6 +41,7 @@ parser.add_argument("--bound", type=float, required=True, help="largest differen
 parser.add_argument("--early", type=float, required=True,
                     help="share of an output's late clock-to-output delay that its early path may be shorter")
 parser.add_argument("--corner", required=True)
+parser.add_argument("--constant", action="append", default=[], help="a port that the functional mode holds constant")
 parser.add_argument("flat", help="flat timing of the routed block, with its derates")
 parser.add_argument("nominal", help="the same without derates")
 parser.add_argument("parent")
@@ -52,10 +53,17 @@ parent, _, delays = read_ports(arguments.parent)
 corner = arguments.corner.lower()
 failures = []
 only_parent = []
+
+# A port held constant has no transitions in this mode, so its slack there has no meaning and is left out.
+reports = set(flat) | set(nominal) | set(parent)
+left_out = sorted(key for key in reports if key[0] in arguments.constant)
+for port in arguments.constant:
+    if not any(key[0] == port for key in left_out):
+        failures.append(f"{port} is named constant but is in no report")
 groups = {}
 largest = (0.0, "")
 largest_total = (0.0, "")
-for key in sorted(set(flat) | set(nominal) | set(parent)):
+for key in sorted(reports - set(left_out)):
     port, check = key
     if key not in parent or key not in flat or key not in nominal:
         failures.append(f"{port} {check} is missing from a report")
@@ -102,6 +110,11 @@ for clock, value in sorted(arrivals.items()):
 if only_parent:
     print(f"note: {len(only_parent)} port checks are timed in the parent only, such as {only_parent[0]}: the view "
           "holds the arcs of every mode")
+if arguments.constant:
+    ports = f"{len(arguments.constant)} port{'s' if len(arguments.constant) > 1 else ''}"
+    print(f"note: {ports} left out ({', '.join(arguments.constant)}, {len(left_out)} port checks), since the functional "
+          "mode holds them constant and their slack has no meaning there")
+print(f"FIGURE dropin_ports_left_out_{corner} {len(arguments.constant)}")
 print(f"FIGURE dropin_ports_compared_{corner} {sum(entry['count'] for entry in groups.values())}")
 print(f"FIGURE dropin_view_difference_ps_{corner} {largest[0]:+.1f} ({largest[1]})")
 print(f"FIGURE dropin_flat_difference_ps_{corner} {largest_total[0]:+.1f} ({largest_total[1]})")
