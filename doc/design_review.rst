@@ -141,3 +141,83 @@ Findings
 
 One claim of the first pass was checked and found not to hold: the size check does not fail at 40,500 cells,
 because it allows 1.5 times the locked figure of 54,000.
+
+
+Mutants that survived release 1.0
+---------------------------------
+
+The sign-off's mutant check at release 1.0 left six mutants at each level. Each row gives the mutant, whether
+it showed a gap in the testbench, the answer, and the run or proof that covers it. Proofs are the project's
+``make check-mutant-proofs``: a miter of the RTL and its mutated copy, reset at the first edge, clock gates as
+exact clock enables, proven by k-induction over the named scope. The idle figures are the power check's, on the
+routed netlists of release 1.0 with the gates held open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 34 15
+
+   * - id
+     - mutant
+     - gap
+     - answer
+     - covered by
+   * - M1
+     - tile 11: the seam state's alternate level resets to 0 in place of 2 (``dfe_seam.sv``, reset branch).
+     - none
+     - No output can change: a pick needs ``follows``, which needs a valid word after the reset, and that word reloads the alternate. Proven over seam, decide, branch and LLR with the alternate's effects related to ``follows`` and the taken pick.
+     - proof ``tile-11``
+   * - M2
+     - tile 14: the valid pipeline ignores the registered reset, so words in flight and words presented during a reset leave.
+     - test gap
+     - The top never shows it, since its reset lasts 48 cycles and its feeders drop words in reset. The tile testbench resets the tile for one to four cycles in mid-traffic.
+     - ``tile_reset``
+   * - M3
+     - tile 93: ``loading`` stuck high, so the tile's root clock gates never close. No output changes.
+     - none
+     - Held open in one lane, the block's idle power rises from 1.93% to 6.13% of full load (worked out from the eight-lane run, 35.5%).
+     - ``check-gate-mutant-power``
+   * - M4
+     - tile 97: copy 4's target pair sums load in every gated cycle.
+     - none
+     - Copy 3 changes only at a load edge, and copy 4 always loads in the next cycle, so outside a load wave both copies agree. Proven on the configuration unit with that relation.
+     - proof ``tile-97``
+   * - M5
+     - tile 102: copy 0's tap loads in every gated cycle.
+     - none
+     - Copy 1 takes copy 0 only in the cycle after a load, when both hold the same tap, except in the first cycle of a reset, whose wave no word uses. Neither testbench observes it; the whole-tile proof does not close within its time limit, so the case stays open.
+     - ``tile_config`` (ports changing in every cycle without a load), proof ``tile-102`` open
+   * - M6
+     - tile 109: the decide stage's bound copy loads in every gated cycle.
+     - none
+     - Outside a load wave the bound copy equals the offsets computed from copy 3. Proven on the configuration unit and decide stage.
+     - proof ``tile-109``
+   * - M7
+     - top 4: lane 3, re-estimator port 3, bit 2 of the second symbol's alternate distance of pair 6 inverted.
+     - test gap
+     - The operand counts only when the second symbol's alternate is the nearer target, which thresholds on the target midpoints never allow. The overflow run brings each pair to each port with thresholds off the midpoints.
+     - ``overflow``
+   * - M8
+     - top 20: lane 5's configuration clock gate has its test enable inverted, so it never closes. No output changes.
+     - none
+     - The block's idle power rises from 1.93% to 2.21% of full load (worked out from the eight-lane run, 4.19%).
+     - ``check-gate-mutant-power``
+   * - M9
+     - top 95: lane 5's node takes the idle branch in the unused state encoding.
+     - none
+     - The ring reset sets the state to idle and no branch leaves the three used encodings. Proven on the node with that invariant.
+     - proof ``top-95``
+   * - M10
+     - top 99: lane 0's re-estimation reports itself active in every cycle, so the tile's root gates never close.
+     - none
+     - Same netlist effect and idle figure as M3.
+     - ``check-gate-mutant-power``
+   * - M11
+     - top 100: lane 2's histogram access reports itself done at once, so the acknowledge rises before a read's data is in ``RESULT``.
+     - test gap
+     - At the target clock every acknowledge rises within the ring cycle of its request. The handshake run runs the core at a third of the target and reads ``STATUS`` in every ring cycle of every command.
+     - ``handshake``
+   * - M12
+     - top 109: lane 1's copy 4 of the error shift loads in every gated cycle.
+     - none
+     - As M4, for the error shift. Proven on the configuration unit.
+     - proof ``top-109``
