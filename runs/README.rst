@@ -116,6 +116,24 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - 0
      - 0
      - 6,350 (top cells)
+   * - `block-02-release-1.0.1.rst`_
+     - tile
+     - layouts of release 1.0 rebuilt on a new machine; function checks with the new testbenches; release run SIGNOFF PASS
+     - +28.0
+     - 0
+     - +13.7 (FF)
+     - 2 tracks, 2 edges
+     - 0
+     - 12,036
+   * - `block-02-release-1.0.1.rst`_
+     - top
+     - layouts of release 1.0 rebuilt on a new machine; function checks with the new testbenches; release run SIGNOFF PASS
+     - +68.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 6,350 (top cells)
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
@@ -126,3 +144,4 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _tile-05-column-pitch.rst: tile-05-column-pitch.rst
 .. _top-08-sram-stack.rst: top-08-sram-stack.rst
 .. _block-01-single-commit-runs.rst: block-01-single-commit-runs.rst
+.. _block-02-release-1.0.1.rst: block-02-release-1.0.1.rst

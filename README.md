@@ -13,23 +13,29 @@ feeders, a 100 MHz control ring, the histogram controllers and eight 256x32 SRAM
 The pictures are drawn by `scripts/layout_picture.tcl` from the final DEFs of the clean build of commit `2cb018c`;
 the clean run of the release (below) rebuilt both DEFs identical byte for byte.
 
-**Status: signed off, release 1.0.** One `make signoff` run at commit `d046185`, from a clean checkout with an
+**Status: signed off, release 1.0.1.** Release 1.0.1 keeps the RTL, the flow, the limits and the layouts of
+release 1.0 and answers the mutants that survived it (section Mutants kept by the sign-off check). On the layouts
+of release 1.0, rebuilt on a new machine, `signoff run --release` passed at both levels with the new
+testbenches: `SIGNOFF PASS dfe_tile: 28 passed` (commit `8d5fb54`) and `SIGNOFF PASS dfe_top: 30 passed`
+(commit `3d5100b`), every sign-off figure equal to release 1.0's (record `runs/block-02-release-1.0.1.rst`).
+**Release 1.0.1 is declared at commit `3d5100b`**; later commits change documents and records only.
+
+Release 1.0 is declared at commit `d046185`. One `make signoff` run at that commit, from a clean checkout with an
 empty build folder, HOME empty and pinned thread counts, built both levels to GDS and gave
 `SIGNOFF PASS dfe_tile: 27 passed` and `SIGNOFF PASS dfe_top: 29 passed`; every own check passed (reset,
 SLVT share, floorplan figures, bit slices, scan shift, power ratio, clock tree, flat timing in both modes at SS and
 FF, bad inputs, drop-in and wrong views), and `make handoff` wrote every view (record
-`runs/block-01-single-commit-runs.rst`, 2 h 10 min). On that build `signoff run --release` passed at both levels:
-`SIGNOFF PASS dfe_top: 30 passed` and `SIGNOFF PASS dfe_tile: 28 passed`. **Release 1.0 is declared at commit `d046185`**, the
-commit of that run, whose layouts, views and figures the table below gives. Open: the tile's global route ends
-with 2 tracks of overflow on 2 edges that the detailed router clears with no violation (record
-`runs/tile-05-column-pitch.rst`, row in `signoff/pending`); the top's global route has none.
+`runs/block-01-single-commit-runs.rst`, 2 h 10 min). The table below gives that run's figures. Open: the tile's
+global route ends with 2 tracks of overflow on 2 edges that the detailed router clears with no violation (record
+`runs/tile-05-column-pitch.rst`, row in `signoff/pending`; the rebuild of this release gave the same); the top's
+global route has none. Tile mutant 102 has no catching run and no closed proof.
 
 **RTL freeze** is declared at commit `33bcb19`, the RTL that both layouts were built from. From here an RTL
 change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure of this table comes from the clean run of `make signoff` at commit `d046185` (record
+Every figure of this table except the mutants' comes from the clean run of `make signoff` at commit `d046185` (record
 `runs/block-01-single-commit-runs.rst`): sign-off run folders `build/signoff/tile-full` and `build/signoff/top-full`,
 figures in `runs/signoff.csv`, and the own checks' logs in `build/signoff-items`. The bench figures are those
 that the sign-off's bench check printed in that run. Timing is at SS (0.63 V, 100 C) for setup and every corner
@@ -58,7 +64,7 @@ top IR drop) are estimates.
 | scan chains flushed, netlists from both layouts | 36 of 36 | 36 of 36; 100,926 flops (tile alone 4 of 4, 11,441) | own scan shift check |
 | no control output unknown after reset, four-state | 0 | 0 | own reset check |
 | line / branch coverage | at least 90% | top 99.7% / 99.6%; tile 100% / 100% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 (both levels) | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 16 of 20 with the tile's own testbench (28 of 30, 16 of 20 at a release); top 29 of 30, 17 of 20; the rest listed below | sign-off mutants, function checks and release runs of release 1.0.1 |
 | router violations, DRC deck, LVS | 0 | 0, 0, pass at both levels | sign-off routing, drc, lvs |
 | global route overflow before detailed routing | none | top 0; tile 2 tracks on 2 edges (open) | global route logs of the run, records `top-08`, `tile-05` |
 | hand-off views drop in, port timing against the routed block | within 25 ps SS, 15 ps FF | pass: 11,900 port checks at each corner, within 22.3 ps (SS) and 10.1 ps (FF), output hold within 4% of its clock-to-output delay; two wrong views refused | own drop-in check |
@@ -94,12 +100,44 @@ took 34 minutes of that run:
 the routed block's flat timing; `make check-dropin-wrong-view` shows it refusing a view without one port's arcs
 and an abstract with one pin moved.
 
+## Mutants kept by the sign-off check
+
+Release 1.0 left six surviving mutants at each level. Three now fail a testbench run: tile 14 (the valid
+pipeline ignores the reset) fails `tile_reset` of the tile's own testbench, top 4 (an operand bit of
+re-estimator port 3) fails `overflow`, and top 100 (a histogram access reports done at once) fails `handshake`.
+The tile's testbench is an extra bench, which a release run does not count, so at a release tile 14 still
+survives. The others change no output, and the evidence for each is below. The design review table
+(`doc/design_review.rst`, section Mutants that survived release 1.0) gives each one's reasoning.
+
+| mutant | change | evidence |
+|---|---|---|
+| tile 11 | seam alternate level resets to 0 | proof `tile-11`: equal after reset |
+| tile 93 | `loading` stuck high, root clock gates never close | idle power 1.93% to 6.13% of full load with one lane's gates open (35.53% with all eight) |
+| tile 97 | copy 4's target pair sums load in every gated cycle | proof `tile-97` |
+| tile 102 | copy 0's tap loads in every gated cycle | open: no testbench sees it and its proof does not close (`make check-mutant-proofs-open` fails on its time limit) |
+| tile 109 | decide's bound copy loads in every gated cycle | proof `tile-109` |
+| top 20 | lane 5's configuration clock gate never closes | idle power 1.93% to 2.21% (4.19% with all eight lanes' gates open) |
+| top 95 | lane 5's node takes the idle branch in the unused state code | proof `top-95` |
+| top 99 | lane 0's re-estimation always active, root clock gates never close | as tile 93 |
+| top 109 | lane 1's copy 4 of the error shift loads in every gated cycle | proof `top-109` |
+
+The proofs come from `make check-mutant-proofs` (k-induction over a miter of the RTL and its mutated copy, reset
+at the first edge, clock gates as exact clock enables), and the idle figures from `make check-gate-mutant-power`
+on the routed netlists of the release (record `runs/block-02-release-1.0.1.rst`).
+
 ## Known weaknesses of the own checks
 
 - The flat timing check reads worst slacks, which the router's timer and sta gave within 0.7 ps on the layouts
   of `a93f538`, but single port checks differed by up to 87 ps (scan outputs) between the two timers on the
   same files; the drop-in check therefore keeps sta for its flat sessions.
-- The drop-in check compares `scan_en` although it is held constant, and its slack there has no meaning.
+- Tile mutant 102 has neither a catching run nor a closed proof. On the configuration unit the property is false
+  (the first cycle of a reset passes the differing tap into the reset wave), and the whole-tile proof, with each
+  output compared under its valid bit, did not end within 10 minutes.
+- The one-lane idle figures of the clock-gate mutants add one tile's measured rise to the block; the gate
+  edits were simulated in all eight lanes, not in one.
+- The mutant proofs start both copies from one identical state; independent power-up states are not proven.
+- The drop-in check now leaves out `scan_en`, which the functional constraints hold constant. That change has
+  not yet been run on the routed block; the table's drop-in figures are release 1.0's, with `scan_en` compared.
 
 ## Using the repository
 
@@ -107,7 +145,8 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs t
 tests, builds the bench vectors from the model, runs the sign-off command's lock, design, bench and mutant
 checks at both levels, takes the tile through global placement, proves the placed netlist equal to the RTL,
 runs the early sign-off of both levels, holds the placed tile to its floorplan and scan targets, runs the four-state
-reset check, and shows each own check refusing its bad input.
+reset check and the mutant proofs, and shows each own check refusing its bad input. The tile's coverage step runs
+the tile's own testbench beside the top's.
 
 | command | what it does |
 |---|---|
@@ -118,11 +157,13 @@ reset check, and shows each own check refusing its bad input.
 | `make tile-signoff`, `make top-gds`, `make top-signoff` | each level to GDS and its whole sign-off run |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, every own check, the hand-off and its drop-in check, in stages of lanes with a log per item in `build/signoff-items`; `SIGNOFF_FLAGS=--release` after a recording run |
 | `make check-*` | the project's own checks (reset, SLVT share, floorplan figures, bit slices, scan shift, clock tree, flat timing, power ratio, bad inputs, drop-in) |
+| `make check-mutant-proofs` | proofs that the mutants listed above change no output after reset; `check-mutant-proofs-bad` shows one that does |
+| `make check-gate-mutant-power` | idle power with the clock-gate mutants applied to the routed netlists (needs the sign-off folders) |
 | `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, power figures); see the integration notes |
 
 The build folder `build/` may be a link to a roomy disk. The repository needs these installed tools: the
 sign-off command `signoff`, the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
-Verilator, Python 3.11, and the synthesis, router, simulator and equivalence tools named in
+Verilator, Yosys with SBY and z3, Python 3.11, and the synthesis, router, simulator and equivalence tools named in
 [tools/README.rst](tools/README.rst).
 
 ## Contents
@@ -132,7 +173,7 @@ Verilator, Python 3.11, and the synthesis, router, simulator and equivalence too
 | `doc/` | the specification, the interface, the integration notes, the design review |
 | `rtl/` | SystemVerilog: `common/`, `tile/`, `top/` |
 | `model/` | the Python reference model and its unit tests |
-| `tb/`, `tests/` | the self-checking bench, its scenarios and the vector generator |
+| `tb/`, `tests/` | the self-checking testbenches of the top and the tile, their scenarios, the vector generators, and the mutant proofs' scopes and cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the flow settings and hooks of each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
