@@ -138,6 +138,8 @@ Not run
 The own checks of ``make signoff`` other than the drop-in check (reset, SLVT, floorplan, bit slice, scan shift,
 power ratio, clock tree, flat timing) were not run again: their inputs are the layouts and constraints of
 release 1.0, and the README keeps the figures of that release's run. The drop-in check, which now leaves out
-``scan_en``, was started at 00:56 UTC on this build (``make check-dropin check-dropin-wrong-view``) and had not
-ended when this record was written; until it ends, the change has been run only on hand-made port reports, where
-it left out ``scan_en``'s two checks, passed the other groups unchanged and failed on a misnamed port.
+``scan_en``, ran on this build (``make check-dropin check-dropin-wrong-view``, 00:56
+to 02:15 UTC beside the top's release run, the views written at ``b614c1e``) and passed at SS and FF: 11,898 port
+checks a corner, ``scan_en``'s two left out with the note
+``1 port left out (scan_en, 2 port checks), since the functional mode holds them constant``. Both wrong views
+were refused (``rx_data[100]`` untimed in the parent, ``fec_data[0]`` on the wrong side).

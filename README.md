@@ -136,8 +136,9 @@ on the routed netlists of the release (record `runs/block-02-release-1.0.1.rst`)
 - The one-lane idle figures of the clock-gate mutants add one tile's measured rise to the block; the gate
   edits were simulated in all eight lanes, not in one.
 - The mutant proofs start both copies from one identical state; independent power-up states are not proven.
-- The drop-in check now leaves out `scan_en`, which the functional constraints hold constant. That change has
-  not yet been run on the routed block; the table's drop-in figures are release 1.0's, with `scan_en` compared.
+- The drop-in check now leaves out `scan_en`, which the functional constraints hold constant. On the release
+  1.0.1 build it passed at SS and FF with 11,898 port checks a corner and refused both wrong views (record
+  `runs/block-02-release-1.0.1.rst`); the table's drop-in figures are release 1.0's, with `scan_en` compared.
 
 ## Using the repository
 
