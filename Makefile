@@ -40,6 +40,7 @@ ci:
 -include scripts/checks/checks.mk
 -include tools/checks.mk
 -include scripts/checks/gate_power.mk
+-include scripts/power_split.mk
 
 # constraints and taps before routing, every level
 early-tile: tile-place
