@@ -134,6 +134,15 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - 0
      - 0
      - 6,350 (top cells)
+   * - `block-03-power-area-split.rst`_
+     - tile and top
+     - layouts of release 1.0.1, full-load power and area split by unit and by kind at TT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,036 tile, 6,350 top standard cells
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
@@ -145,3 +154,4 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _top-08-sram-stack.rst: top-08-sram-stack.rst
 .. _block-01-single-commit-runs.rst: block-01-single-commit-runs.rst
 .. _block-02-release-1.0.1.rst: block-02-release-1.0.1.rst
+.. _block-03-power-area-split.rst: block-03-power-area-split.rst
