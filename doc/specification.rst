@@ -199,6 +199,11 @@ S10    LLR weighting of changed bits, merge, flag count, output registers at the
 
 The seam of word ``W`` is evaluated in S4 while the previous word is in S5; the pick reaches that word in S6.
 
+S6 computes all four branch distances of every symbol but registers only the two that the re-estimation reads,
+the distance at the symbol's level and the distance at its alternate, and only for the pair symbols 1 to 46.
+S7 passes these two on to the gather in S8. Symbols 0 and 47 belong to no fixed pair and carry no distance past
+S6.
+
 The sample of a word leaves the tile on ``hist_`` in the cycle in which the word occupies S7, which is three
 cycles before its ``out_valid``. The sampler's phase counter is 0 in the first cycle after the tile's reset
 register is released, and the sampler takes the word that occupies S5 when the phase is 0. Seen from the top,

@@ -23,7 +23,8 @@ module dfe_branch
   output logic [47:0][8:0]       branch_y,
   output logic [47:0]            low,
   output logic [47:0][3:0]       weight,
-  output logic [47:0][3:0][6:0]  distance,
+  output logic [46:1][6:0]       level_distance,
+  output logic [46:1][6:0]       alternate_distance,
   output logic [47:0][6:0]       msb_raw,
   output logic [47:0][6:0]       lsb_raw,
   output logic [1:0]             seam_take,
@@ -70,7 +71,6 @@ module dfe_branch
     logic [8:0]      y_n_q;
     logic            low_q;
     logic [3:0]      weight_q;
-    logic [3:0][6:0] distance_q;
     logic [6:0]      msb_raw_q;
     logic [6:0]      lsb_raw_q;
 
@@ -112,9 +112,34 @@ module dfe_branch
       alternate_n_q <= ~alternate[n];
       y_n_q <= ~y[n];
       low_q <= low_margin[n];
-      distance_q <= bd;
       msb_raw_q <= msb_other > msb_own ? msb_other - msb_own : 7'd0;
       lsb_raw_q <= lsb_other > lsb_own ? lsb_other - lsb_own : 7'd0;
+    end
+
+    // distances at the level and the alternate, read only by the re-estimation of the pair symbols
+    if (n >= 1 && n <= 46) begin : g_pair_member
+      logic [6:0] level_pick;
+      logic [6:0] alternate_pick;
+      logic [6:0] level_distance_q;
+      logic [6:0] alternate_distance_q;
+
+      // one-hot AND-OR picks
+      always_comb begin
+        level_pick = '0;
+        alternate_pick = '0;
+        for (int j = 0; j < 4; j++) begin
+          level_pick = level_pick | (bd[j] & {7{final_level == 2'(j)}});
+          alternate_pick = alternate_pick | (bd[j] & {7{alternate[n] == 2'(j)}});
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        level_distance_q <= level_pick;
+        alternate_distance_q <= alternate_pick;
+      end
+
+      assign level_distance[n] = level_distance_q;
+      assign alternate_distance[n] = alternate_distance_q;
     end
 
     // weight: the predecessor's margin, for symbol 0 the seam state's
@@ -174,7 +199,6 @@ module dfe_branch
     assign branch_y[n] = ~y_n_q;
     assign low[n] = low_q;
     assign weight[n] = weight_q;
-    assign distance[n] = distance_q;
     assign msb_raw[n] = msb_raw_q;
     assign lsb_raw[n] = lsb_raw_q;
   end

@@ -6,7 +6,8 @@ module dfe_gather
   input  logic [91:0]                alternate,
   input  logic [45:0]                low,
   input  logic [206:0]               y_second,
-  input  logic [1287:0]              distance,
+  input  logic [321:0]               level_distance,
+  input  logic [321:0]               alternate_distance,
   input  logic [183:0]               weight,
   output logic [REESTIMATORS*5-1:0]  pair_index,
   output logic [REESTIMATORS*2-1:0]  level_first,
@@ -45,10 +46,6 @@ module dfe_gather
 
   localparam int WIDTH = $bits(operands_t);
 
-  function automatic logic [6:0] pick_distance(input logic [27:0] distances, input logic [1:0] choice);
-    return distances[choice*7 +: 7];
-  endfunction
-
   // an alternate is always a neighbouring level, so it travels as one bit
   operands_t operands [PAIRS];
 
@@ -64,14 +61,14 @@ module dfe_gather
     assign operands[q].level_first = level[FIRST*2 +: 2];
     assign operands[q].downward_first = downward;
     assign operands[q].low_first = low[FIRST];
-    assign operands[q].distance_first = pick_distance(distance[FIRST*28 +: 28], level[FIRST*2 +: 2]);
-    assign operands[q].alternate_distance_first = pick_distance(distance[FIRST*28 +: 28], alternate[FIRST*2 +: 2]);
+    assign operands[q].distance_first = level_distance[FIRST*7 +: 7];
+    assign operands[q].alternate_distance_first = alternate_distance[FIRST*7 +: 7];
     assign operands[q].weight_first = weight[FIRST*4 +: 4];
     assign operands[q].level_second = level[SECOND*2 +: 2];
     assign operands[q].downward_second = alternate[SECOND*2 +: 2] < level[SECOND*2 +: 2];
     assign operands[q].low_second = low[SECOND];
-    assign operands[q].distance_second = pick_distance(distance[SECOND*28 +: 28], level[SECOND*2 +: 2]);
-    assign operands[q].alternate_distance_second = pick_distance(distance[SECOND*28 +: 28], alternate[SECOND*2 +: 2]);
+    assign operands[q].distance_second = level_distance[SECOND*7 +: 7];
+    assign operands[q].alternate_distance_second = alternate_distance[SECOND*7 +: 7];
     assign operands[q].y_second = y_second[q*9 +: 9];
     assign operands[q].weight_second = weight[SECOND*4 +: 4];
   end

@@ -7,7 +7,8 @@ module dfe_llr
   input  logic [47:0][8:0]       y,
   input  logic [47:0]            low,
   input  logic [47:0][3:0]       weight,
-  input  logic [47:0][3:0][6:0]  distance,
+  input  logic [46:1][6:0]       level_distance,
+  input  logic [46:1][6:0]       alternate_distance,
   input  logic [47:0][6:0]       msb_raw,
   input  logic [47:0][6:0]       lsb_raw,
   input  logic [1:0]             seam_take,
@@ -20,7 +21,8 @@ module dfe_llr
   output logic [47:0][8:0]       llr_y,
   output logic [47:0]            llr_low,
   output logic [47:0][3:0]       llr_weight,
-  output logic [47:0][3:0][6:0]  llr_distance,
+  output logic [46:1][6:0]       llr_level_distance,
+  output logic [46:1][6:0]       llr_alternate_distance,
   output logic [47:0][5:0]       llr,
   output logic [47:0]            llr_seam_flag
 );
@@ -36,7 +38,6 @@ module dfe_llr
     logic [8:0] y_q;
     logic       low_n_q;
     logic [3:0] weight_n_q;
-    logic [3:0][6:0] distance_n_q;
     logic [5:0] llr_q;
 
     assign scale = shift[3*level[n] +: 3];
@@ -63,7 +64,20 @@ module dfe_llr
       y_q <= y[n];
       low_n_q <= ~low[n];
       weight_n_q <= ~weight[n];
-      distance_n_q <= ~distance[n];
+    end
+
+    // distances of the pair symbols
+    if (n >= 1 && n <= 46) begin : g_pair_member
+      logic [6:0] level_distance_n_q;
+      logic [6:0] alternate_distance_n_q;
+
+      always_ff @(posedge gated_clk) begin
+        level_distance_n_q <= ~level_distance[n];
+        alternate_distance_n_q <= ~alternate_distance[n];
+      end
+
+      assign llr_level_distance[n] = ~level_distance_n_q;
+      assign llr_alternate_distance[n] = ~alternate_distance_n_q;
     end
 
     // seam members that no pick could consider lose both LLRs
@@ -91,7 +105,6 @@ module dfe_llr
     assign llr_y[n] = y_q;
     assign llr_low[n] = ~low_n_q;
     assign llr_weight[n] = ~weight_n_q;
-    assign llr_distance[n] = ~distance_n_q;
     assign llr[n] = llr_q;
   end
 

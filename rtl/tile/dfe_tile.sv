@@ -316,7 +316,8 @@ module dfe_tile
   logic [47:0][8:0]      s6_y;
   logic [47:0]           s6_low;
   logic [47:0][3:0]      s6_weight;
-  logic [47:0][3:0][6:0] s6_distance;
+  logic [46:1][6:0]      s6_level_distance;
+  logic [46:1][6:0]      s6_alternate_distance;
   logic [47:0][6:0]      s6_msb_raw;
   logic [47:0][6:0]      s6_lsb_raw;
   logic [1:0]            s6_seam_take;
@@ -347,7 +348,8 @@ module dfe_tile
     .branch_y         (s6_y),
     .low              (s6_low),
     .weight           (s6_weight),
-    .distance         (s6_distance),
+    .level_distance     (s6_level_distance),
+    .alternate_distance (s6_alternate_distance),
     .msb_raw          (s6_msb_raw),
     .lsb_raw          (s6_lsb_raw),
     .seam_take        (s6_seam_take),
@@ -362,7 +364,8 @@ module dfe_tile
   logic [47:0][8:0]      s7_y;
   logic [47:0]           s7_low;
   logic [47:0][3:0]      s7_weight;
-  logic [47:0][3:0][6:0] s7_distance;
+  logic [46:1][6:0]      s7_level_distance;
+  logic [46:1][6:0]      s7_alternate_distance;
   logic [47:0][5:0]      s7_llr;
   logic [47:0]           s7_seam_flag;
 
@@ -373,7 +376,8 @@ module dfe_tile
     .y             (s6_y),
     .low           (s6_low),
     .weight        (s6_weight),
-    .distance      (s6_distance),
+    .level_distance     (s6_level_distance),
+    .alternate_distance (s6_alternate_distance),
     .msb_raw       (s6_msb_raw),
     .lsb_raw       (s6_lsb_raw),
     .seam_take     (s6_seam_take),
@@ -386,7 +390,8 @@ module dfe_tile
     .llr_y         (s7_y),
     .llr_low       (s7_low),
     .llr_weight    (s7_weight),
-    .llr_distance  (s7_distance),
+    .llr_level_distance     (s7_level_distance),
+    .llr_alternate_distance (s7_alternate_distance),
     .llr           (s7_llr),
     .llr_seam_flag (s7_seam_flag)
   );
@@ -403,7 +408,8 @@ module dfe_tile
     .in_alt       (s7_alternate),
     .in_y         (s7_y),
     .in_low       (s7_low),
-    .in_bd        (s7_distance),
+    .in_level_distance     (s7_level_distance),
+    .in_alternate_distance (s7_alternate_distance),
     .in_weight    (s7_weight),
     .in_llr       (s7_llr),
     .in_seam_flag (s7_seam_flag),
