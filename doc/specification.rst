@@ -216,6 +216,30 @@ that enters S0 at that edge.
 While the tile is in reset, every copy loads from the copy before it in every cycle, so that after a reset of
 at least eleven cycles all copies hold the ``cfg_`` values.
 
+The copies have no hold multiplexer. Every copy that loads on one index is clocked through the clock gate of
+that index, which passes an edge only where the copy loads. With ``load[k]`` the load pulse that is high
+``k + 1`` cycles after ``cfg_load``, the indices are:
+
+=====  =========================  ===========================================================================
+index  gate enable                copies
+=====  =========================  ===========================================================================
+0      reset or ``cfg_load``      copy 0, with the effective thresholds, feedback and threshold pair sums
+1      reset or ``load[0]``       copy 1
+2      reset or ``load[1]``       copy 2
+3      reset or ``load[2]``       copy 3, with the threshold pair sums for the decide stage
+4      reset or ``load[3]``       copy 4, with the target pair sums, and the decide stage's feedback and
+                                  bound offsets
+5      reset or ``load[4]``       copy 5, and the branch stage's thresholds, targets, target bounds and
+                                  ``theta``
+6      reset or ``load[5]``       copy 6
+7      reset or ``load[6]``       copy 7 of the thresholds, targets and shifts, and the re-estimation's tap
+8      reset or ``load[7]``       the re-estimation's moved thresholds and targets, and its shifts
+=====  =========================  ===========================================================================
+
+Copy 5 of the thresholds and targets is held twice, in the configuration band and beside the branch columns.
+The branch stage's copy feeds all 48 columns and the band's copy feeds copy 6, and the two stand 40 to 110 um
+apart in the routed tile, so one register for both readers would need a long wire across the tile.
+
 Seen from the top: when the lane's core-side configuration registers first hold a new set in cycle ``A``, every
 word presented on ``rx_`` in cycle ``A - 1`` or later uses the new set, and every earlier word the old one.
 
@@ -370,9 +394,13 @@ clocks. The chains of tile ``k`` are ``scan_in``/``scan_out`` bits ``4k+4`` to `
 Clock gating
 ~~~~~~~~~~~~
 
-Inside a tile, clock gates at the root of the tree drive every datapath register and configuration copy. They
-are enabled while a valid word is in flight or arriving, a load pulse is in flight, or the tile's reset is high;
-the reset is part of the enable so that it reaches the registers behind the gates. The valid pipeline, the load
+Inside a tile, four clock gates at the root of the tree (front, middle, back and re-estimation) drive every
+datapath register. They are enabled while a valid word is in flight or arriving, a load pulse is in flight, or
+the tile's reset is high; the reset is part of the enable so that it reaches the registers behind the gates.
+Nine copy gates, one for each load index of the configuration wavefront, drive the configuration copies, and
+each is open only in the cycles in which its copies load. The copy gates also sit at the root on the free clock,
+because every copy enable implies the enable of the root gates, so a copy gate behind them would pass the same
+edges through one more stage of the tree. Every gate's test enable is ``scan_en``. The valid pipeline, the load
 pulses, the sampler phase, the seam state's ``follows`` bit and the reset register run on the free clock. The
 top's feeder data registers are gated by their lane's valid, while the feeder valid bits stay on the free clock.
 Clock gates, synchronizers and the SRAM each sit behind a wrapper (``dfe_clock_gate``, ``dfe_sync``,

@@ -5,7 +5,7 @@ module dfe_branch
   input  logic [47:0][1:0]       level,
   input  logic [47:0][1:0]       alternate,
   input  logic [47:0][8:0]       y,
-  input  logic                   load,
+  input  logic                   copy_clk,
   input  logic [20:0]            thresh,
   input  logic [27:0]            target,
   input  logic [3:0][9:0]        target_pair,
@@ -38,14 +38,12 @@ module dfe_branch
   logic [3:0][8:0] target_bound_q;
   logic [4:0]      theta_q;
 
-  always_ff @(posedge gated_clk) begin
-    if (load) begin
-      thresh_q <= thresh;
-      target_q <= target;
-      theta_q <= theta;
-      for (int j = 0; j < 4; j++) begin
-        target_bound_q[j] <= bound_of_sum(target_pair[j]);
-      end
+  always_ff @(posedge copy_clk) begin
+    thresh_q <= thresh;
+    target_q <= target;
+    theta_q <= theta;
+    for (int j = 0; j < 4; j++) begin
+      target_bound_q[j] <= bound_of_sum(target_pair[j]);
     end
   end
 

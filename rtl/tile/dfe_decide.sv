@@ -8,7 +8,7 @@ module dfe_decide
   input  logic [1:0]            decided_start,
   input  logic [1:0]            alternate_start,
   input  logic [1:0]            first_pred,
-  input  logic                  load,
+  input  logic                  copy_clk,
   input  logic [5:0]            tap,
   input  logic [9:0]            pair01,
   input  logic [9:0]            pair12,
@@ -41,15 +41,13 @@ module dfe_decide
   assign bound01 = bound_of_sum(pair01);
   assign bound12 = bound_of_sum(pair12);
 
-  always_ff @(posedge gated_clk) begin
-    if (load) begin
-      feedback_q <= tap_feedback;
-      bound_flags_q[0] <= bound01[8:7];
-      bound_flags_q[1] <= bound12[8:7];
-      for (int k = 0; k < 4; k++) begin
-        bound_offset_q[0][k] <= effective_of(bound01[6:0], tap_feedback[k]);
-        bound_offset_q[1][k] <= effective_of(bound12[6:0], tap_feedback[k]);
-      end
+  always_ff @(posedge copy_clk) begin
+    feedback_q <= tap_feedback;
+    bound_flags_q[0] <= bound01[8:7];
+    bound_flags_q[1] <= bound12[8:7];
+    for (int k = 0; k < 4; k++) begin
+      bound_offset_q[0][k] <= effective_of(bound01[6:0], tap_feedback[k]);
+      bound_offset_q[1][k] <= effective_of(bound12[6:0], tap_feedback[k]);
     end
   end
 

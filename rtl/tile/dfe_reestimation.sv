@@ -3,10 +3,10 @@ module dfe_reestimation
 (
   input  logic          core_clk,
   input  logic          gated_clk,
+  input  logic          tap_copy_clk,
+  input  logic          copy_clk,
   input  logic          reset,
   input  logic          in_valid,
-  input  logic          in_load,
-  input  logic          in_tap_load,
   input  logic [95:0]   in_level,
   // Symbols 0 and 47 only pass through with their seam flags, and the first symbol of a pair needs no
   // sample, so some bits of the ports below are never read.
@@ -47,10 +47,8 @@ module dfe_reestimation
   // tap copy 7, loaded with the word that enters S7
   logic [5:0] tap_q;
 
-  always_ff @(posedge gated_clk) begin
-    if (in_tap_load) begin
-      tap_q <= in_tap;
-    end
+  always_ff @(posedge tap_copy_clk) begin
+    tap_q <= in_tap;
   end
 
   // configuration copy for S9 and S10
@@ -64,18 +62,16 @@ module dfe_reestimation
   assign tap_twice = {{2{tap_q[5]}}, tap_q, 1'b0};
 
   // index 1 serves an alternate below the level, under which the sample moves by plus twice the tap
-  always_ff @(posedge gated_clk) begin
-    if (in_load) begin
-      for (int j = 0; j < 3; j++) begin
-        threshold_moved_q[0][j] <= 9'(signed'(in_thresh[7*j +: 7])) + tap_twice;
-        threshold_moved_q[1][j] <= 9'(signed'(in_thresh[7*j +: 7])) - tap_twice;
-      end
-      for (int j = 0; j < 4; j++) begin
-        target_moved_q[0][j] <= 9'(signed'(in_target[7*j +: 7])) + tap_twice;
-        target_moved_q[1][j] <= 9'(signed'(in_target[7*j +: 7])) - tap_twice;
-      end
-      shift_q <= in_shift;
+  always_ff @(posedge copy_clk) begin
+    for (int j = 0; j < 3; j++) begin
+      threshold_moved_q[0][j] <= 9'(signed'(in_thresh[7*j +: 7])) + tap_twice;
+      threshold_moved_q[1][j] <= 9'(signed'(in_thresh[7*j +: 7])) - tap_twice;
     end
+    for (int j = 0; j < 4; j++) begin
+      target_moved_q[0][j] <= 9'(signed'(in_target[7*j +: 7])) + tap_twice;
+      target_moved_q[1][j] <= 9'(signed'(in_target[7*j +: 7])) - tap_twice;
+    end
+    shift_q <= in_shift;
   end
 
   // pair selection and gather, S8

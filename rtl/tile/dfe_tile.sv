@@ -42,20 +42,12 @@ module dfe_tile
   logic loading;
   logic reestimation_active;
   logic enable;
-  logic config_clk;
   logic front_clk;
   logic middle_clk;
   logic back_clk;
   logic reestimation_clk;
 
   assign enable = rst_q || in_valid || |valid_q || loading || reestimation_active;
-
-  dfe_clock_gate u_gate_config (
-    .clk         (core_clk),
-    .enable      (enable),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
 
   dfe_clock_gate u_gate_front (
     .clk         (core_clk),
@@ -86,7 +78,8 @@ module dfe_tile
   );
 
   // configuration wavefront
-  logic                 s7_load;
+  logic [8:0]           copy_enable;
+  logic [8:0]           copy_clk;
   logic [2:0][3:0][7:0] s0_effective;
   logic [3:0][7:0]      s0_feedback;
   logic [9:0]           s0_pair01;
@@ -94,12 +87,10 @@ module dfe_tile
   logic [20:0]          s1_thresh;
   logic [27:0]          s1_target;
   logic [4:0]           s1_theta;
-  logic                 s3_load;
   logic [5:0]           s3_tap;
   logic [9:0]           s3_pair01;
   logic [9:0]           s3_pair12;
   logic [4:0]           s3_theta;
-  logic                 s4_load;
   logic [20:0]          s4_thresh;
   logic [27:0]          s4_target;
   logic [3:0][9:0]      s4_target_pair;
@@ -107,7 +98,6 @@ module dfe_tile
   logic [27:0]          s6_target;
   logic [11:0]          s6_shift;
   logic [2:0]           s6_errshift;
-  logic                 s6_load;
   logic [5:0]           s6_tap;
   logic [20:0]          s7_thresh;
   logic [27:0]          s7_target;
@@ -115,7 +105,7 @@ module dfe_tile
 
   dfe_tile_config u_config (
     .core_clk        (core_clk),
-    .gated_clk       (config_clk),
+    .copy_clk        (copy_clk[7:0]),
     .reset           (rst_q),
     .cfg_load        (cfg_load),
     .cfg_tap         (cfg_tap),
@@ -125,7 +115,7 @@ module dfe_tile
     .cfg_theta       (cfg_theta),
     .cfg_errshift    (cfg_errshift),
     .loading         (loading),
-    .s7_load         (s7_load),
+    .copy_enable     (copy_enable),
     .s0_effective    (s0_effective),
     .s0_feedback     (s0_feedback),
     .s0_pair01       (s0_pair01),
@@ -133,12 +123,10 @@ module dfe_tile
     .s1_thresh       (s1_thresh),
     .s1_target       (s1_target),
     .s1_theta        (s1_theta),
-    .s3_load         (s3_load),
     .s3_tap          (s3_tap),
     .s3_pair01       (s3_pair01),
     .s3_pair12       (s3_pair12),
     .s3_theta        (s3_theta),
-    .s4_load         (s4_load),
     .s4_thresh       (s4_thresh),
     .s4_target       (s4_target),
     .s4_target_pair  (s4_target_pair),
@@ -146,11 +134,75 @@ module dfe_tile
     .s6_target       (s6_target),
     .s6_shift        (s6_shift),
     .s6_errshift     (s6_errshift),
-    .s6_load         (s6_load),
     .s6_tap          (s6_tap),
     .s7_thresh       (s7_thresh),
     .s7_target       (s7_target),
     .s7_shift        (s7_shift)
+  );
+
+  // copy gates, one a load index, open exactly in the cycles in which its copies load
+  // on the free clock, since each copy enable implies the root gates' enable and a cascade would only add a stage
+  dfe_clock_gate u_gate_copy0 (
+    .clk         (core_clk),
+    .enable      (copy_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[0])
+  );
+
+  dfe_clock_gate u_gate_copy1 (
+    .clk         (core_clk),
+    .enable      (copy_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[1])
+  );
+
+  dfe_clock_gate u_gate_copy2 (
+    .clk         (core_clk),
+    .enable      (copy_enable[2]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[2])
+  );
+
+  dfe_clock_gate u_gate_copy3 (
+    .clk         (core_clk),
+    .enable      (copy_enable[3]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[3])
+  );
+
+  dfe_clock_gate u_gate_copy4 (
+    .clk         (core_clk),
+    .enable      (copy_enable[4]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[4])
+  );
+
+  dfe_clock_gate u_gate_copy5 (
+    .clk         (core_clk),
+    .enable      (copy_enable[5]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[5])
+  );
+
+  dfe_clock_gate u_gate_copy6 (
+    .clk         (core_clk),
+    .enable      (copy_enable[6]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[6])
+  );
+
+  dfe_clock_gate u_gate_copy7 (
+    .clk         (core_clk),
+    .enable      (copy_enable[7]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[7])
+  );
+
+  dfe_clock_gate u_gate_copy8 (
+    .clk         (core_clk),
+    .enable      (copy_enable[8]),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk[8])
   );
 
   // S0: input registers
@@ -277,7 +329,7 @@ module dfe_tile
     .decided_start   (decided_start),
     .alternate_start (alternate_start),
     .first_pred      (s4_first_pred),
-    .load            (s3_load),
+    .copy_clk        (copy_clk[4]),
     .tap             (s3_tap),
     .pair01          (s3_pair01),
     .pair12          (s3_pair12),
@@ -329,7 +381,7 @@ module dfe_tile
     .level            (s5_level),
     .alternate        (s5_alternate),
     .y                (s5_y),
-    .load             (s4_load),
+    .copy_clk         (copy_clk[5]),
     .thresh           (s4_thresh),
     .target           (s4_target),
     .target_pair      (s4_target_pair),
@@ -395,10 +447,10 @@ module dfe_tile
   dfe_reestimation u_reestimation (
     .core_clk     (core_clk),
     .gated_clk    (reestimation_clk),
+    .tap_copy_clk (copy_clk[7]),
+    .copy_clk     (copy_clk[8]),
     .reset        (rst_q),
     .in_valid     (valid_q[7]),
-    .in_load      (s7_load),
-    .in_tap_load  (s6_load),
     .in_level     (s7_level),
     .in_alt       (s7_alternate),
     .in_y         (s7_y),

@@ -2,7 +2,7 @@ module dfe_tile_config
   import dfe_pkg::*;
 (
   input  logic                  core_clk,
-  input  logic                  gated_clk,
+  input  logic [7:0]            copy_clk,
   input  logic                  reset,
   input  logic                  cfg_load,
   input  logic [5:0]            cfg_tap,
@@ -12,7 +12,7 @@ module dfe_tile_config
   input  logic [4:0]            cfg_theta,
   input  logic [2:0]            cfg_errshift,
   output logic                  loading,
-  output logic                  s7_load,
+  output logic [8:0]            copy_enable,
   output logic [2:0][3:0][7:0]  s0_effective,
   output logic [3:0][7:0]       s0_feedback,
   output logic [9:0]            s0_pair01,
@@ -20,12 +20,10 @@ module dfe_tile_config
   output logic [20:0]           s1_thresh,
   output logic [27:0]           s1_target,
   output logic [4:0]            s1_theta,
-  output logic                  s3_load,
   output logic [5:0]            s3_tap,
   output logic [9:0]            s3_pair01,
   output logic [9:0]            s3_pair12,
   output logic [4:0]            s3_theta,
-  output logic                  s4_load,
   output logic [20:0]           s4_thresh,
   output logic [27:0]           s4_target,
   output logic [3:0][9:0]       s4_target_pair,
@@ -33,7 +31,6 @@ module dfe_tile_config
   output logic [27:0]           s6_target,
   output logic [11:0]           s6_shift,
   output logic [2:0]            s6_errshift,
-  output logic                  s6_load,
   output logic [5:0]            s6_tap,
   output logic [20:0]           s7_thresh,
   output logic [27:0]           s7_target,
@@ -41,8 +38,9 @@ module dfe_tile_config
 );
 
   // load pulses: pulse k travels with copy k, and every copy loads in every reset cycle
+  // Each copy is clocked through the gate of its load index, copy_clk[k], which passes an edge exactly where
+  // copy_enable[k] is high. Index 8 loads the re-estimation's moved thresholds and targets, a cycle after copy 7.
   logic [7:0] load_q;
-  logic [7:0] enable;
 
   always_ff @(posedge core_clk) begin
     load_q[0] <= reset || cfg_load;
@@ -51,14 +49,13 @@ module dfe_tile_config
     end
   end
 
-  assign enable[0] = reset || cfg_load;
+  assign copy_enable[0] = reset || cfg_load;
 
-  for (genvar k = 1; k < 8; k++) begin : g_enable
-    assign enable[k] = reset || load_q[k-1];
+  for (genvar k = 1; k < 9; k++) begin : g_enable
+    assign copy_enable[k] = reset || load_q[k-1];
   end
 
   assign loading = cfg_load || |load_q;
-  assign s7_load = reset || load_q[7];
 
   // copy 0, with the slicer's effective thresholds, feedback and threshold pair sums worked out from the ports
   // The ports arrive late in the load cycle, so the bounds are finished in the slicer from the pair sums.
@@ -76,21 +73,19 @@ module dfe_tile_config
 
   assign port_feedback = feedback_of(cfg_tap);
 
-  always_ff @(posedge gated_clk) begin
-    if (enable[0]) begin
-      tap0_q <= cfg_tap;
-      thresh0_q <= cfg_thresh;
-      target0_q <= cfg_target;
-      shift0_q <= cfg_shift;
-      theta0_q <= cfg_theta;
-      errshift0_q <= cfg_errshift;
-      feedback0_q <= port_feedback;
-      pair01_0_q <= pair_sum_of(cfg_thresh[6:0], cfg_thresh[13:7]);
-      pair12_0_q <= pair_sum_of(cfg_thresh[13:7], cfg_thresh[20:14]);
-      for (int j = 0; j < 3; j++) begin
-        for (int k = 0; k < 4; k++) begin
-          effective0_q[j][k] <= effective_of(cfg_thresh[7*j +: 7], port_feedback[k]);
-        end
+  always_ff @(posedge copy_clk[0]) begin
+    tap0_q <= cfg_tap;
+    thresh0_q <= cfg_thresh;
+    target0_q <= cfg_target;
+    shift0_q <= cfg_shift;
+    theta0_q <= cfg_theta;
+    errshift0_q <= cfg_errshift;
+    feedback0_q <= port_feedback;
+    pair01_0_q <= pair_sum_of(cfg_thresh[6:0], cfg_thresh[13:7]);
+    pair12_0_q <= pair_sum_of(cfg_thresh[13:7], cfg_thresh[20:14]);
+    for (int j = 0; j < 3; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        effective0_q[j][k] <= effective_of(cfg_thresh[7*j +: 7], port_feedback[k]);
       end
     end
   end
@@ -108,15 +103,13 @@ module dfe_tile_config
   logic [4:0]  theta1_q;
   logic [2:0]  errshift1_q;
 
-  always_ff @(posedge gated_clk) begin
-    if (enable[1]) begin
-      tap1_q <= tap0_q;
-      thresh1_q <= thresh0_q;
-      target1_q <= target0_q;
-      shift1_q <= shift0_q;
-      theta1_q <= theta0_q;
-      errshift1_q <= errshift0_q;
-    end
+  always_ff @(posedge copy_clk[1]) begin
+    tap1_q <= tap0_q;
+    thresh1_q <= thresh0_q;
+    target1_q <= target0_q;
+    shift1_q <= shift0_q;
+    theta1_q <= theta0_q;
+    errshift1_q <= errshift0_q;
   end
 
   assign s1_thresh = thresh1_q;
@@ -138,29 +131,27 @@ module dfe_tile_config
   logic [9:0]  pair01_3_q;
   logic [9:0]  pair12_3_q;
 
-  always_ff @(posedge gated_clk) begin
-    if (enable[2]) begin
-      tap2_q <= tap1_q;
-      thresh2_q <= thresh1_q;
-      target2_q <= target1_q;
-      shift2_q <= shift1_q;
-      theta2_q <= theta1_q;
-      errshift2_q <= errshift1_q;
-    end
-    if (enable[3]) begin
-      tap3_q <= tap2_q;
-      thresh3_q <= thresh2_q;
-      target3_q <= target2_q;
-      shift3_q <= shift2_q;
-      theta3_q <= theta2_q;
-      errshift3_q <= errshift2_q;
-      pair01_3_q <= pair_sum_of(thresh2_q[6:0], thresh2_q[13:7]);
-      pair12_3_q <= pair_sum_of(thresh2_q[13:7], thresh2_q[20:14]);
-    end
+  always_ff @(posedge copy_clk[2]) begin
+    tap2_q <= tap1_q;
+    thresh2_q <= thresh1_q;
+    target2_q <= target1_q;
+    shift2_q <= shift1_q;
+    theta2_q <= theta1_q;
+    errshift2_q <= errshift1_q;
+  end
+
+  always_ff @(posedge copy_clk[3]) begin
+    tap3_q <= tap2_q;
+    thresh3_q <= thresh2_q;
+    target3_q <= target2_q;
+    shift3_q <= shift2_q;
+    theta3_q <= theta2_q;
+    errshift3_q <= errshift2_q;
+    pair01_3_q <= pair_sum_of(thresh2_q[6:0], thresh2_q[13:7]);
+    pair12_3_q <= pair_sum_of(thresh2_q[13:7], thresh2_q[20:14]);
   end
 
   // the decide stage keeps copy 4 of the feedback and bounds beside its columns, loaded from these
-  assign s3_load = enable[4];
   assign s3_tap = tap3_q;
   assign s3_pair01 = pair01_3_q;
   assign s3_pair12 = pair12_3_q;
@@ -175,23 +166,20 @@ module dfe_tile_config
   logic [2:0]      errshift4_q;
   logic [3:0][9:0] target_pair4_q;
 
-  always_ff @(posedge gated_clk) begin
-    if (enable[4]) begin
-      tap4_q <= tap3_q;
-      thresh4_q <= thresh3_q;
-      target4_q <= target3_q;
-      shift4_q <= shift3_q;
-      theta4_q <= theta3_q;
-      errshift4_q <= errshift3_q;
-      target_pair4_q[0] <= pair_sum_of(target3_q[6:0], target3_q[13:7]);
-      target_pair4_q[1] <= pair_sum_of(target3_q[20:14], target3_q[27:21]);
-      target_pair4_q[2] <= pair_sum_of(target3_q[6:0], target3_q[27:21]);
-      target_pair4_q[3] <= pair_sum_of(target3_q[13:7], target3_q[20:14]);
-    end
+  always_ff @(posedge copy_clk[4]) begin
+    tap4_q <= tap3_q;
+    thresh4_q <= thresh3_q;
+    target4_q <= target3_q;
+    shift4_q <= shift3_q;
+    theta4_q <= theta3_q;
+    errshift4_q <= errshift3_q;
+    target_pair4_q[0] <= pair_sum_of(target3_q[6:0], target3_q[13:7]);
+    target_pair4_q[1] <= pair_sum_of(target3_q[20:14], target3_q[27:21]);
+    target_pair4_q[2] <= pair_sum_of(target3_q[6:0], target3_q[27:21]);
+    target_pair4_q[3] <= pair_sum_of(target3_q[13:7], target3_q[20:14]);
   end
 
   // the branch stage keeps copy 5 of its fields beside its columns, loaded from these
-  assign s4_load = enable[5];
   assign s4_thresh = thresh4_q;
   assign s4_target = target4_q;
   assign s4_target_pair = target_pair4_q;
@@ -212,26 +200,28 @@ module dfe_tile_config
   logic [27:0] target7_q;
   logic [11:0] shift7_q;
 
-  always_ff @(posedge gated_clk) begin
-    if (enable[5]) begin
-      tap5_q <= tap4_q;
-      thresh5_q <= thresh4_q;
-      target5_q <= target4_q;
-      shift5_q <= shift4_q;
-      errshift5_q <= errshift4_q;
-    end
-    if (enable[6]) begin
-      tap6_q <= tap5_q;
-      thresh6_q <= thresh5_q;
-      target6_q <= target5_q;
-      shift6_q <= shift5_q;
-      errshift6_q <= errshift5_q;
-    end
-    if (enable[7]) begin
-      thresh7_q <= thresh6_q;
-      target7_q <= target6_q;
-      shift7_q <= shift6_q;
-    end
+  // Copy 5 of the thresholds and targets repeats the branch stage's own copy, which stands beside the branch
+  // columns far north of this band. It is kept so that copy 6 loads over a short wire.
+  always_ff @(posedge copy_clk[5]) begin
+    tap5_q <= tap4_q;
+    thresh5_q <= thresh4_q;
+    target5_q <= target4_q;
+    shift5_q <= shift4_q;
+    errshift5_q <= errshift4_q;
+  end
+
+  always_ff @(posedge copy_clk[6]) begin
+    tap6_q <= tap5_q;
+    thresh6_q <= thresh5_q;
+    target6_q <= target5_q;
+    shift6_q <= shift5_q;
+    errshift6_q <= errshift5_q;
+  end
+
+  always_ff @(posedge copy_clk[7]) begin
+    thresh7_q <= thresh6_q;
+    target7_q <= target6_q;
+    shift7_q <= shift6_q;
   end
 
   assign s6_target = target6_q;
@@ -239,7 +229,6 @@ module dfe_tile_config
   assign s6_errshift = errshift6_q;
 
   // the re-estimation keeps copy 7 of the tap beside the gather, loaded from copy 6
-  assign s6_load = enable[7];
   assign s6_tap = tap6_q;
   assign s7_thresh = thresh7_q;
   assign s7_target = target7_q;
