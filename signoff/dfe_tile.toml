@@ -15,12 +15,12 @@ sdc = ["constraints/dfe_tile.sdc"]
 name = "shift"
 sdc = ["constraints/dfe_tile_shift.sdc"]
 
-# the tile driven at its own ports: resets of a few cycles and configuration ports that change without a load,
-# which the top never presents
+# the tile driven at its own ports: resets of a few cycles, one-cycle resets at each phase of the error sampler
+# and configuration ports that change without a load, which the top never presents
 [[extra_bench]]
 top = "dfe_tile_tb"
 files = ["$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v", "tb/dfe_tile_tb.sv"]
-plusargs = ["+test=tile_reset", "+test=tile_config"]
+plusargs = ["+test=tile_reset", "+test=tile_config", "+test=tile_short_reset"]
 
 [[inserted]]
 hold = { scan_en = 0 }
