@@ -15,11 +15,11 @@ module dfe_seam_scope
   input  logic [3:0][7:0]       seam_delta,
   input  logic [47:1][7:0]      s3_composed,
   input  logic [47:0][6:0]      s3_sample,
-  input  logic                  s3_load,
+  input  logic                  decide_copy_enable,
   input  logic [5:0]            s3_tap,
   input  logic [9:0]            s3_pair01,
   input  logic [9:0]            s3_pair12,
-  input  logic                  s4_load,
+  input  logic                  branch_copy_enable,
   input  logic [20:0]           s4_thresh,
   input  logic [27:0]           s4_target,
   input  logic [3:0][9:0]       s4_target_pair,
@@ -32,7 +32,8 @@ module dfe_seam_scope
   output logic [47:0][8:0]      s7_y,
   output logic [47:0]           s7_low,
   output logic [47:0][3:0]      s7_weight,
-  output logic [47:0][3:0][6:0] s7_distance,
+  output logic [46:1][6:0]      s7_level_distance,
+  output logic [46:1][6:0]      s7_alternate_distance,
   output logic [47:0][5:0]      s7_llr,
   output logic [47:0]           s7_seam_flag
 );
@@ -45,6 +46,8 @@ module dfe_seam_scope
   logic enable;
   logic middle_clk;
   logic back_clk;
+  logic decide_copy_clk;
+  logic branch_copy_clk;
 
   assign enable = reset || valid || other_enable;
 
@@ -60,6 +63,21 @@ module dfe_seam_scope
     .enable      (enable),
     .test_enable (1'b0),
     .gated_clk   (back_clk)
+  );
+
+  // copy gates of the decide and branch stages, with free enables
+  dfe_clock_gate u_gate_copy4 (
+    .clk         (core_clk),
+    .enable      (decide_copy_enable),
+    .test_enable (1'b0),
+    .gated_clk   (decide_copy_clk)
+  );
+
+  dfe_clock_gate u_gate_copy5 (
+    .clk         (core_clk),
+    .enable      (branch_copy_enable),
+    .test_enable (1'b0),
+    .gated_clk   (branch_copy_clk)
   );
 
   // S4: seam loop
@@ -115,7 +133,7 @@ module dfe_seam_scope
     .decided_start   (decided_start),
     .alternate_start (alternate_start),
     .first_pred      (s4_first_pred),
-    .load            (s3_load),
+    .copy_clk        (decide_copy_clk),
     .tap             (s3_tap),
     .pair01          (s3_pair01),
     .pair12          (s3_pair12),
@@ -140,7 +158,8 @@ module dfe_seam_scope
   logic [47:0][8:0]      s6_y;
   logic [47:0]           s6_low;
   logic [47:0][3:0]      s6_weight;
-  logic [47:0][3:0][6:0] s6_distance;
+  logic [46:1][6:0]      s6_level_distance;
+  logic [46:1][6:0]      s6_alternate_distance;
   logic [47:0][6:0]      s6_msb_raw;
   logic [47:0][6:0]      s6_lsb_raw;
   logic [1:0]            s6_seam_take;
@@ -149,61 +168,64 @@ module dfe_seam_scope
   logic [1:0]            s6_seam_flag;
 
   dfe_branch u_branch (
-    .gated_clk        (back_clk),
-    .level            (s5_level),
-    .alternate        (s5_alternate),
-    .y                (s5_y),
-    .load             (s4_load),
-    .thresh           (s4_thresh),
-    .target           (s4_target),
-    .target_pair      (s4_target_pair),
-    .theta            (s4_theta),
-    .pick_take        (pick_take),
-    .pick_diff        (pick_diff),
-    .follows          (follows),
-    .first_take       (s5_first_take),
-    .first_diff       (s5_first_diff),
-    .first_weight     (s5_first_weight),
-    .first_follows    (s5_first_follows),
-    .first_differs    (s5_first_differs),
-    .branch_level     (s6_level),
-    .branch_alternate (s6_alternate),
-    .branch_y         (s6_y),
-    .low              (s6_low),
-    .weight           (s6_weight),
-    .distance         (s6_distance),
-    .msb_raw          (s6_msb_raw),
-    .lsb_raw          (s6_lsb_raw),
-    .seam_take        (s6_seam_take),
-    .seam_diff        (s6_seam_diff),
-    .seam_differs     (s6_seam_differs),
-    .seam_flag        (s6_seam_flag)
+    .gated_clk          (back_clk),
+    .level              (s5_level),
+    .alternate          (s5_alternate),
+    .y                  (s5_y),
+    .copy_clk           (branch_copy_clk),
+    .thresh             (s4_thresh),
+    .target             (s4_target),
+    .target_pair        (s4_target_pair),
+    .theta              (s4_theta),
+    .pick_take          (pick_take),
+    .pick_diff          (pick_diff),
+    .follows            (follows),
+    .first_take         (s5_first_take),
+    .first_diff         (s5_first_diff),
+    .first_weight       (s5_first_weight),
+    .first_follows      (s5_first_follows),
+    .first_differs      (s5_first_differs),
+    .branch_level       (s6_level),
+    .branch_alternate   (s6_alternate),
+    .branch_y           (s6_y),
+    .low                (s6_low),
+    .weight             (s6_weight),
+    .level_distance     (s6_level_distance),
+    .alternate_distance (s6_alternate_distance),
+    .msb_raw            (s6_msb_raw),
+    .lsb_raw            (s6_lsb_raw),
+    .seam_take          (s6_seam_take),
+    .seam_diff          (s6_seam_diff),
+    .seam_differs       (s6_seam_differs),
+    .seam_flag          (s6_seam_flag)
   );
 
   // S7: LLRs
   dfe_llr u_llr (
-    .gated_clk     (back_clk),
-    .level         (s6_level),
-    .alternate     (s6_alternate),
-    .y             (s6_y),
-    .low           (s6_low),
-    .weight        (s6_weight),
-    .distance      (s6_distance),
-    .msb_raw       (s6_msb_raw),
-    .lsb_raw       (s6_lsb_raw),
-    .seam_take     (s6_seam_take),
-    .seam_diff     (s6_seam_diff),
-    .seam_differs  (s6_seam_differs),
-    .seam_flag     (s6_seam_flag),
-    .shift         (s6_shift),
-    .llr_level     (s7_level),
-    .llr_alternate (s7_alternate),
-    .llr_y         (s7_y),
-    .llr_low       (s7_low),
-    .llr_weight    (s7_weight),
-    .llr_distance  (s7_distance),
-    .llr           (s7_llr),
-    .llr_seam_flag (s7_seam_flag)
+    .gated_clk              (back_clk),
+    .level                  (s6_level),
+    .alternate              (s6_alternate),
+    .y                      (s6_y),
+    .low                    (s6_low),
+    .weight                 (s6_weight),
+    .level_distance         (s6_level_distance),
+    .alternate_distance     (s6_alternate_distance),
+    .msb_raw                (s6_msb_raw),
+    .lsb_raw                (s6_lsb_raw),
+    .seam_take              (s6_seam_take),
+    .seam_diff              (s6_seam_diff),
+    .seam_differs           (s6_seam_differs),
+    .seam_flag              (s6_seam_flag),
+    .shift                  (s6_shift),
+    .llr_level              (s7_level),
+    .llr_alternate          (s7_alternate),
+    .llr_y                  (s7_y),
+    .llr_low                (s7_low),
+    .llr_weight             (s7_weight),
+    .llr_level_distance     (s7_level_distance),
+    .llr_alternate_distance (s7_alternate_distance),
+    .llr                    (s7_llr),
+    .llr_seam_flag          (s7_seam_flag)
   );
 
 endmodule
