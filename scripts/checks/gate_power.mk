@@ -1,27 +1,32 @@
-# idle power with clock gates held open, as three mutants that change no output leave them, through the power
+# idle power with clock gates held open, as four mutants that change no output leave them, through the power
 # check's own flow on edited copies of the routed netlists
 GATE_POWER_BUILD := $(CHECKS_BUILD)/gate-power
 GATE_TILE_NETLIST := $(CHECKS_TILE_SIGNOFF)/layout/final.v
 GATE_TOP_NETLIST := $(CHECKS_TOP_SIGNOFF)/layout/final.v
-GATE_ROOT_CELLS := $(addsuffix .u_cell,u_gate_config u_gate_front u_gate_middle u_gate_back u_gate_reestimation)
-GATE_ROOT_COUNT := 5
+GATE_ROOT_CELLS := $(addsuffix .u_cell,u_gate_front u_gate_middle u_gate_back u_gate_reestimation)
+GATE_ROOT_COUNT := 4
 GATE_MUTANT := python3 scripts/checks/gate_mutant.py
 
 .PHONY: check-gate-mutant-power check-gate-mutant-bad-input gate-power-variant
 
 # The edits are made in the tile's netlist, which every lane uses, so each holds the gates open in all eight
 # tiles. A mutant of one lane's tile raises the block's idle power by one tile's rise.
-# root gates: enable high, as the tile's loading term with cfg_load held high (tile mutant 93) and the
-# re-estimation's active term with s8_valid_q held high (top mutant 99) leave it
+# root gates: enable high, as the tile's loading term with cfg_load held high (tile mutant 90) and the
+# re-estimation's active term with s8_valid_q held high (top mutant 98) leave it
 $(GATE_POWER_BUILD)/root-gates/layout_tile.v: $(GATE_TILE_NETLIST) scripts/checks/gate_mutant.py
 	mkdir -p $(@D)
 	$(GATE_MUTANT) --module dfe_tile --pin ENA --cells $(GATE_ROOT_CELLS) --expect $(GATE_ROOT_COUNT) \
 	  --label root_gates $< $@
 
-# configuration gate: test enable high, as its inverted scan_en leaves it in the functional mode (top mutant 20)
-$(GATE_POWER_BUILD)/config-gate/layout_tile.v: $(GATE_TILE_NETLIST) scripts/checks/gate_mutant.py
+# copy gate 3: enable high, as its enable stuck at 1 leaves it (tile mutant 14)
+$(GATE_POWER_BUILD)/copy-gate-3/layout_tile.v: $(GATE_TILE_NETLIST) scripts/checks/gate_mutant.py
 	mkdir -p $(@D)
-	$(GATE_MUTANT) --module dfe_tile --pin SE --cells u_gate_config.u_cell --expect 1 --label config_gate $< $@
+	$(GATE_MUTANT) --module dfe_tile --pin ENA --cells u_gate_copy3.u_cell --expect 1 --label copy_gate_3 $< $@
+
+# copy gate 6: test enable high, as scan_en stuck at 1 at that pin leaves it (top mutant 14)
+$(GATE_POWER_BUILD)/copy-gate-6/layout_tile.v: $(GATE_TILE_NETLIST) scripts/checks/gate_mutant.py
+	mkdir -p $(@D)
+	$(GATE_MUTANT) --module dfe_tile --pin SE --cells u_gate_copy6.u_cell --expect 1 --label copy_gate_6 $< $@
 
 # one variant through the power check's workload and idle runs: name, tile netlist
 gate_power = $(MAKE) -s -f scripts/checks/checks.mk -f scripts/checks/gate_power.mk gate-power-variant SHELL=$(SHELL) \
@@ -43,7 +48,7 @@ $(GATE_POWER_BUILD)/unmutated/power.done: $(GATE_TILE_NETLIST) $(GATE_POWER_INPU
 $(GATE_POWER_BUILD)/%/power.done: $(GATE_POWER_BUILD)/%/layout_tile.v $(GATE_POWER_INPUTS)
 	$(call gate_power,$*,$<)
 
-GATE_VARIANTS := unmutated root-gates config-gate
+GATE_VARIANTS := unmutated root-gates copy-gate-3 copy-gate-6
 
 check-gate-mutant-power: $(foreach variant,$(GATE_VARIANTS),$(GATE_POWER_BUILD)/$(variant)/power.done)
 	python3 scripts/checks/gate_power.py --limit $(POWER_LIMIT_PCT) --tiles 8 \
