@@ -221,3 +221,89 @@ routed netlists of release 1.0 with the gates held open.
      - none
      - As M4, for the error shift. Proven on the configuration unit.
      - proof ``top-109``
+
+Mutants that survive the release 1.1 draw
+-----------------------------------------
+
+Release 1.1 changes the tile in two ways: S6 and S7 keep only the branch distances at the level and the alternate,
+and each configuration copy loads through a clock gate of its own at the tile's root. The mutant check draws
+anew on that RTL. Tile mutants 97, 102 and 109 and top mutant 109 of release 1.0 changed the load conditions that
+the copy gates replaced, and they are no longer drawn. The release 1.0 proofs of those mutants were removed. The
+proofs of the seam alternate (now tile 10) and of the node's idle match (now top 94) were carried over.
+
+With the tile's own testbench counted, the tile catches 28 of 30 and 18 of 20 in control, and the top catches
+29 of 30 and 17 of 20. A release run counts only the design's own bench, which leaves tile 13, 97 and 108 as well
+(27 of 30 and 16 of 20). The run ``tile_short_reset`` was added after the draw and catches tile 102, so the
+tile's control figure becomes 19 of 20. In the rows below, the idle figures of the gate mutants come from
+``make check-gate-mutant-power`` on the routed netlists of release 1.1, which are not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 41 15
+
+   * - mutant
+     - change
+     - gap
+     - answer
+     - covered by
+   * - tile 10
+     - The seam state's alternate level resets to 0 in place of 2.
+     - none
+     - As M1. A pick needs a valid word after the reset, and that word reloads the alternate.
+     - proof ``tile-10``
+   * - tile 13
+     - The valid pipeline after S0 ignores the registered reset.
+     - test gap
+     - As M2. The top's reset lasts 48 cycles, so only the tile testbench's short resets show it.
+     - ``tile_reset``
+   * - tile 14
+     - Copy gate 3's enable is stuck at 1, so copy 3 loads in every cycle.
+     - none
+     - Copy 2 changes only in a load wave, and copy 3 takes it in the next cycle, so outside the wave copy 3
+       already equals copy 2 and the extra loads change nothing. The gate held open costs clock power only.
+     - proof ``tile-14``, ``check-gate-mutant-power`` (copy gate 3)
+   * - tile 90
+     - ``loading`` is stuck at 1, so the root clock gates never close.
+     - none
+     - As M3. At the tile's own ports the data, flags and histogram address change while their valid bits are
+       low, and the top takes each of them only with its valid bit, so no output of the block changes.
+     - ``check-gate-mutant-power`` (root gates)
+   * - tile 97
+     - The re-estimation's output valid ignores the reset.
+     - test gap
+     - A word in flight leaves during a reset of a few cycles, which the top never applies.
+     - ``tile_reset``
+   * - tile 102
+     - The error sampler's sample valid ignores the reset.
+     - test gap
+     - After a reset of one cycle that finds a word in S5 at sampler phase 0, a histogram write leaves in the
+       next cycle. The run ``tile_short_reset`` applies one-cycle resets 20 to 23 cycles apart under full
+       traffic, so that every phase meets a reset edge, and fails on the mutant with 9 mismatches.
+     - ``tile_short_reset``
+   * - tile 108
+     - The re-estimation's S9 valid ignores the reset.
+     - test gap
+     - As tile 97, one stage earlier.
+     - ``tile_reset``
+   * - top 14
+     - Lane 5's copy gate 6 has its test enable stuck at 1, so copy 6 loads in every cycle.
+     - none
+     - As tile 14, for copy 6, which outside its load wave equals copy 5. Proven with the gate's enable stuck
+       at 1, which opens the gate as the test enable does.
+     - proof ``top-14``, ``check-gate-mutant-power`` (copy gate 6)
+   * - top 94
+     - Lane 5's node takes the idle branch in the unused state encoding.
+     - none
+     - As M9.
+     - proof ``top-94``
+   * - top 98
+     - Lane 0's re-estimation reports itself active in every cycle, so the tile's root gates never close.
+     - none
+     - Same netlist effect and idle figure as tile 90.
+     - ``check-gate-mutant-power`` (root gates)
+   * - top 109
+     - Lane 1's histogram increment forces bit 10 of a saturated count to 1.
+     - none
+     - The saturated arm is taken only when every bit of the count is 1, so the mutant is equivalent. The
+       sign-off's proof does not run at the top's size. Proven on the histogram with its SRAM as registers.
+     - proof ``top-109``

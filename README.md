@@ -114,7 +114,7 @@ survives. The others change no output, and the evidence for each is below. The d
 | tile 11 | seam alternate level resets to 0 | proof `tile-11`: equal after reset |
 | tile 93 | `loading` stuck high, root clock gates never close | idle power 1.93% to 6.13% of full load with one lane's gates open (35.53% with all eight) |
 | tile 97 | copy 4's target pair sums load in every gated cycle | proof `tile-97` |
-| tile 102 | copy 0's tap loads in every gated cycle | open: no testbench sees it and its proof does not close (`make check-mutant-proofs-open` fails on its time limit) |
+| tile 102 | copy 0's tap loads in every gated cycle | open at release 1.0.1: no testbench saw it and its whole-tile proof did not close; not drawn at release 1.1 |
 | tile 109 | decide's bound copy loads in every gated cycle | proof `tile-109` |
 | top 20 | lane 5's configuration clock gate never closes | idle power 1.93% to 2.21% (4.19% with all eight lanes' gates open) |
 | top 95 | lane 5's node takes the idle branch in the unused state code | proof `top-95` |
@@ -125,14 +125,33 @@ The proofs come from `make check-mutant-proofs` (k-induction over a miter of the
 at the first edge, clock gates as exact clock enables), and the idle figures from `make check-gate-mutant-power`
 on the routed netlists of the release (record `runs/block-02-release-1.0.1.rst`).
 
+The RTL of release 1.1 (branch distances at the level and the alternate only, a clock gate for each configuration
+copy) redraws the mutants. With the tile's own testbench counted, the tile catches 28 of 30 and 18 of 20 in
+control, and the top 29 of 30 and 17 of 20. The design's own bench alone, as at a release, catches 27 of 30 and
+16 of 20 at the tile (tile 13, 97 and 108 fail only `tile_reset`). The new tile run `tile_short_reset` catches
+tile 102, which makes 19 of 20 at the tile. The survivors of this draw are below, with their reasoning in the design
+review (`doc/design_review.rst`, section Mutants that survive the release 1.1 draw). Nothing is left open.
+
+| mutant | change | evidence |
+|---|---|---|
+| tile 10 | seam alternate level resets to 0 | proof `tile-10` |
+| tile 14 | copy gate 3 always open, copy 3 loads in every cycle | proof `tile-14`; idle power with that gate open (copy-gate-3 variant, not yet measured) |
+| tile 90 | `loading` stuck high, root clock gates never close | idle power with the root gates open (root-gates variant, not yet measured) |
+| tile 102 | sample valid ignores the reset | fails `tile_short_reset` |
+| top 14 | lane 5's copy gate 6 test enable stuck high | proof `top-14`; idle power (copy-gate-6 variant, not yet measured) |
+| top 94 | lane 5's node takes the idle branch in the unused state code | proof `top-94` |
+| top 98 | lane 0's re-estimation always active, root clock gates never close | as tile 90 |
+| top 109 | lane 1's saturated count gets bit 10 forced to 1, which it already has | proof `top-109` |
+
 ## Known weaknesses of the own checks
 
 - The flat timing check reads worst slacks, which the router's timer and sta gave within 0.7 ps on the layouts
   of `a93f538`, but single port checks differed by up to 87 ps (scan outputs) between the two timers on the
   same files; the drop-in check therefore keeps sta for its flat sessions.
-- Tile mutant 102 has neither a catching run nor a closed proof. On the configuration unit the property is false
-  (the first cycle of a reset passes the differing tap into the reset wave), and the whole-tile proof, with each
-  output compared under its valid bit, did not end within 10 minutes.
+- The idle figures of the gate mutants of release 1.1 (root gates, copy gates 3 and 6) are not measured, since
+  they need the routed layouts of release 1.1.
+- The proof `top-109` stands a register model in place of the histogram SRAM, whose read data after an idle edge
+  holds where the macro's is unknown. The histogram takes read data only after an active edge.
 - The one-lane idle figures of the clock-gate mutants add one tile's measured rise to the block; the gate
   edits were simulated in all eight lanes, not in one.
 - The mutant proofs start both copies from one identical state; independent power-up states are not proven.
