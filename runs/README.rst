@@ -143,6 +143,15 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - n/a
      - n/a
      - 12,036 tile, 6,350 top standard cells
+   * - `block-04-mutant-redraw.rst`_
+     - tile and top
+     - mutant checks of the release 1.1 RTL, a new tile run and proofs; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
@@ -155,3 +164,4 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _block-01-single-commit-runs.rst: block-01-single-commit-runs.rst
 .. _block-02-release-1.0.1.rst: block-02-release-1.0.1.rst
 .. _block-03-power-area-split.rst: block-03-power-area-split.rst
+.. _block-04-mutant-redraw.rst: block-04-mutant-redraw.rst
