@@ -20,10 +20,11 @@ export TILE_TREE_SLEW = 70
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(TILE_TREE_OPTIONS)
 
 # timing repair after the tree, against the port budgets that the tree sets
-# The flat timing of the top reads hold inside a tile 4 to 6 ps worse than the tile alone, so hold is repaired
-# with 10 ps to spare.
+# Hold is repaired with 6 ps to spare. The block's flat timing reads hold inside a tile as the tile alone does,
+# on all but 11 of its ends near the margin, and sign-off's extraction has read hold up to 5.4 ps worse than the
+# flow's.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/clock_repair.tcl
 export TILE_CONSTRAINTS = $(TILE_ROOT)/constraints/dfe_tile.sdc
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0

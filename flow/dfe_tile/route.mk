@@ -8,7 +8,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations $(TILE_ROUTING_ROUNDS) -conges
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_routed.tcl
 export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/routed_repair.tcl
 export TILE_ROUTED_SETUP_MARGIN = 0
-export TILE_ROUTED_HOLD_MARGIN = 15
+export TILE_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # the whole tile's check after the routes, and the nets near each fault routed again, before fill
 export PRE_FILLCELL_TCL = $(TILE_FLOW_DIR)/route_faults.tcl
