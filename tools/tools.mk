@@ -31,3 +31,8 @@ endef
 # The builder spends skew on timing unless a limit bounds it. The values are the tile's settings, which the
 # flow's make reads.
 TILE_TREE_OPTIONS := -max_skew $$(TILE_TREE_SKEW) -max_slew $$(TILE_TREE_SLEW)
+
+# tile hold repair, in the router's own options
+# Without it the router's hold repair also pads ends that already meet the margin, which on the tile took 809
+# hold buffers on the routed tile where 5 ends missed it.
+TILE_HOLD_REPAIR_OPTIONS := -hold_missed_only
