@@ -63,7 +63,7 @@ tile-check: tile-place
 # clock tree, routing and the final layout, each stage from the saved one before it
 # A stage runs again when the content of its own settings changed after its database was saved, and the flow
 # then redoes every later stage.
-TILE_LATE_FLOW = $(TILE_FLOW) TILE_STAGE=late TILE_TREE_OPTIONS='$(TILE_TREE_OPTIONS)'
+TILE_LATE_FLOW = $(TILE_FLOW) TILE_STAGE=late TILE_TREE_OPTIONS='$(TILE_TREE_OPTIONS)' TILE_HOLD_REPAIR_OPTIONS='$(TILE_HOLD_REPAIR_OPTIONS)'
 TILE_LOGS := $(TILE_WORK)/logs/asap7/dfe_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/dfe_tile/base
 TILE_CTS_SETTINGS := $(addprefix flow/dfe_tile/,post_place.mk clock_roots.tcl clock_repair.tcl stage_report.tcl) tools/tools.mk

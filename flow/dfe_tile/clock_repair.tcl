@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup at SS, hold at SS and FF
-repair_timing_helper
+repair_timing_helper {*}$::env(TILE_HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement
 

@@ -22,9 +22,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # timing repair after the tree, against the port budgets that the tree sets
 # Hold is repaired with 6 ps to spare. The block's flat timing reads hold inside a tile as the tile alone does,
 # on all but 11 of its ends near the margin, and sign-off's extraction has read hold up to 5.4 ps worse than the
-# flow's.
+# flow's. Ends that already meet the margin get no hold cells (the router's option in tools/tools.mk).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/clock_repair.tcl
 export TILE_CONSTRAINTS = $(TILE_ROOT)/constraints/dfe_tile.sdc
 export HOLD_SLACK_MARGIN = 6
+export TILE_HOLD_REPAIR_OPTIONS
 export SETUP_SLACK_MARGIN = 0

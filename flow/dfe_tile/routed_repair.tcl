@@ -35,7 +35,7 @@ set places_before [inst_places $block]
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(TILE_ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(TILE_ROUTED_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TILE_ROUTED_HOLD_MARGIN) {*}$::env(TILE_HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement
 
