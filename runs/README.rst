@@ -152,6 +152,15 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - n/a
      - n/a
      - n/a
+   * - `tile-06-power-recovery.rst`_
+     - tile
+     - routed, release 1.0.1 RTL, hold margin 6 ps without padding; sign-off timing groups
+     - +30.3
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 11,882
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
@@ -165,3 +174,4 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _block-02-release-1.0.1.rst: block-02-release-1.0.1.rst
 .. _block-03-power-area-split.rst: block-03-power-area-split.rst
 .. _block-04-mutant-redraw.rst: block-04-mutant-redraw.rst
+.. _tile-06-power-recovery.rst: tile-06-power-recovery.rst
