@@ -5,6 +5,7 @@ export TILE_HORIZONTAL_LAYERS = M2 M4 M6
 export TILE_HORIZONTAL_ADJUSTMENT = 0.10
 export TILE_ROUTING_ROUNDS = 100
 export GLOBAL_ROUTE_ARGS = -congestion_iterations $(TILE_ROUTING_ROUNDS) -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_routed.tcl
 export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/routed_repair.tcl
 export TILE_ROUTED_SETUP_MARGIN = 0
