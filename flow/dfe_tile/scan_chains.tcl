@@ -2,12 +2,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(TILE_SCAN_CHAINS)
 
-# scan flops by place, west to east
+# the root clock gate, or the free clock, that drives a flop
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return free
+}
+
+# scan flops by place, west to east, with their clock roots
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst \
+      [clock_root $inst]]
   }
 }
 set flops [lsort -integer -index 0 $flops]
@@ -30,11 +42,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend members $flop
       }
     }
+    # Neighbours under different root gates share no clock path, so the full derate counts against their
+    # scan hold: a strip runs through each root's flops in turn, roots in the order of their lowest flop.
     set members [lsort -integer -index 1 $members]
-    if {$strip % 2} {
-      set members [lreverse $members]
+    set roots {}
+    foreach flop $members {
+      if {[lindex $flop 3] ni $roots} {
+        lappend roots [lindex $flop 3]
+      }
     }
-    lappend order {*}$members
+    set grouped {}
+    foreach root $roots {
+      foreach flop $members {
+        if {[lindex $flop 3] eq $root} {
+          lappend grouped $flop
+        }
+      }
+    }
+    if {$strip % 2} {
+      set grouped [lreverse $grouped]
+    }
+    lappend order {*}$grouped
   }
 
   # scan_in to the first flop, each output to the next flop's scan input, the last output to scan_out
