@@ -17,7 +17,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dfe_top
   WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(TOP_LAYOUT_EXE) NUM_CORES=4 \
   TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
-  TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) \
+  TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_HOLD_REPAIR_OPTIONS='$(TOP_HOLD_REPAIR_OPTIONS)' \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-gds top-signoff top-signoff-timing
@@ -28,7 +28,7 @@ top-synth: $(TOP_NETLIST)
 # at the tree; every other setting, the netlist and the tile's views restart it at the floorplan.
 $(eval $(call stamp_rule,top-synth,$(TOP_RTL_FILES) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LEF) tools/synth_top.tcl))
 $(eval $(call stamp_rule,top-layout,$(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
-$(eval $(call stamp_rule,top-cts,$(TOP_CTS_HOOKS)))
+$(eval $(call stamp_rule,top-cts,$(TOP_CTS_HOOKS) tools/top.mk))
 
 $(TOP_NETLIST): $(call stamp,top-synth)
 	mkdir -p $(TOP_BUILD)/synth

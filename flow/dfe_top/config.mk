@@ -71,6 +71,12 @@ export TOP_CLOCK_SINK_SLEW = 70
 export TOP_TILE_INSERTION_BUDGET = 330
 export HOLD_SLACK_MARGIN = 5
 
+# routing
+# The flow's own repair on global routes is skipped and run in the hook, so that its hold repair adds no cells
+# at ends that already meet the margin, as after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_routed.tcl
+
 # final layout
 # The platform has no layout of the SRAM, which stays a black box in the GDS.
 export ADDITIONAL_GDS = $(TOP_TILE_GDS)

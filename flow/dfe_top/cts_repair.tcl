@@ -28,7 +28,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Hold repair on the ports may take the delay cells, which the platform bars only to ease congestion; the
 # strips have room for them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -max_buffer_percent 100
+repair_timing_helper -max_buffer_percent 100 {*}$::env(TOP_HOLD_REPAIR_OPTIONS)
 detailed_placement
 estimate_parasitics -placement
 
