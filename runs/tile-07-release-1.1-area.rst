@@ -62,7 +62,7 @@ Global route
 ------------
 
 Layout G's global route ends with 4 tracks of overflow, at most 2 on one horizontal edge, which the detailed
-router clears with no violation. Release 1.0.1 had 2. The outline is 92 um by 194.67 um at 58.0% starting
+router clears with no violation. Release 1.0.1 had 2. The outline is 92 um by 194.13 um at 58.0% starting
 utilization (211.41 um at release 1.0.1). The overflow stays listed in ``signoff/pending`` with the new figure.
 
 Not run here
