@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\($")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\($")
 CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
 REGISTER_MASTER = re.compile(r"^(SDF|DFF|ICG)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_")
