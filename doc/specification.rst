@@ -401,22 +401,27 @@ Clock gating
 
 Inside a tile, four clock gates at the root of the tree (front, middle, back and re-estimation) drive every
 datapath register. They are enabled while a valid word is in flight or arriving, a load pulse is in flight, or
-the tile's reset is high; the reset is part of the enable so that it reaches the registers behind the gates.
-Nine copy gates, one for each load index of the configuration wavefront, drive the configuration copies, and
-each is open only in the cycles in which its copies load. The copy gates also sit at the root on the free clock,
-because every copy enable implies the enable of the root gates, so a copy gate behind them would pass the same
-edges through one more stage of the tree. Every gate's test enable is ``scan_en``. The valid pipeline, the load
-pulses, the sampler phase, the seam state's ``follows`` bit and the reset register run on the free clock. The
-top's feeder data registers are gated by their lane's valid, while the feeder valid bits stay on the free clock.
-Clock gates, synchronizers and the SRAM each sit behind a wrapper (``dfe_clock_gate``, ``dfe_sync``,
-``dfe_sram``).
+the tile's reset is high. The reset is part of the enable so that it reaches the registers behind the gates. Nine
+copy gates, one for each load index of the configuration wavefront, drive the configuration copies, and each is
+open only in the cycles in which its copies load and in every reset cycle. The copy gates also sit at the root on
+the free clock, because every copy enable implies the enable of the root gates, so a copy gate behind them would
+pass the same edges through one more stage of the tree. Every gate's test enable is ``scan_en``. The valid
+pipeline, the load pulses, the sampler phase, the seam state's ``follows`` bit and the reset register run on the
+free clock. The top's feeder data registers are gated by their lane's valid, while the feeder valid bits stay on
+the free clock. Clock gates, synchronizers and the SRAM each sit behind a wrapper (``dfe_clock_gate``,
+``dfe_sync``, ``dfe_sram``).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``33bcb19``: both levels were routed to GDS and run through the whole sign-off on it,
-and the tile's run passed. From this commit on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message.
+The RTL was frozen at commit ``33bcb19``: both levels were routed to GDS and run through the whole sign-off on it,
+and the tile's run passed. From then on, an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
+
+Release 1.1 changed the tile's RTL for the two largest items of the power and area split of release 1.0.1 that
+the function allows to go. S6 and S7 register only the two branch distances that the gather reads, and every
+configuration copy loads through a root clock gate of its own instead of a hold multiplexer on the gated clock.
+The freeze is renewed at commit ``603dca1``, which holds the RTL of release 1.1. No RTL file has changed after it.
 
 Implementation plan
 -------------------
@@ -424,69 +429,81 @@ Implementation plan
 Sizes
 ~~~~~
 
-The requirements estimate about 27,000 cells a tile and 16,000 at the top. The design is about 2.7 and 1.6 times
-that. The planned sizes below are the synthesized counts of the frozen RTL at four re-estimators, and the locked
-ceilings stand as written.
+The requirements estimate about 27,000 cells a tile and 16,000 at the top. The design is about 2.5 and 1.6 times
+that. The planned sizes below are the synthesized counts of the release 1.1 RTL at four re-estimators, and the
+locked ceilings stand as written.
 
 ==========  ==========  ==============  ===============
 level       estimate    planned cells   locked ceiling
 ==========  ==========  ==============  ===============
-dfe_tile    27,000      72,700          54,000
-dfe_top     16,000      26,200          32,000
+dfe_tile    27,000      67,400          54,000
+dfe_top     16,000      25,900          32,000
 ==========  ==========  ==============  ===============
 
 The size check allows 1.5 times the locked figure, 81,000 cells in the tile. The first synthesis gave about
 75,000 tile cells at six re-estimators and about 1,400 cells for each re-estimator, so ``REESTIMATORS`` is 4,
 the value within 4 to 10 nearest 27,000 cells.
 
-Cells by unit were counted by ``scripts/unit_cells.py`` on the synthesized netlists of the frozen RTL, giving each
-logic cell to the unit of the nearest register that it feeds, or to the block or macro input that it drives.
+Cells by unit were counted by ``scripts/unit_cells.py`` on the synthesized netlists of release 1.1, giving each
+logic cell to the unit of the nearest register that it feeds, or to the block or macro input that it drives. The
+flops column counts the clock gates with the registers. The tile's four tie cells are not counted, so the tile
+holds 67,359 cells, of which 10,153 are registers and 13 clock gates.
 
 ==================================  =======  ======  ==========================
 tile unit                           cells    flops   per symbol or instance
 ==================================  =======  ======  ==========================
-branch distances (S6)               24,923   2,707   519 a symbol
-LLR (S7)                            12,919   2,203   269 a symbol
-re-estimators, four                 7,028    356     1,757 each
-re-estimation, rest                 4,489    1,317
-resolve prefix (S2, S3)             6,610    1,608   138 a symbol
-decide (S5)                         6,481    1,172   135 a symbol
-slicer (S1)                         6,095    808     127 a symbol
-configuration copies                2,675    792
-sampler                             569      29
-seam                                521      104
+branch distances (S6)               24,148   2,063   503 a symbol
+LLR (S7)                            11,721   1,559   244 a symbol
+re-estimators, four                 5,301    356     1,325 each
+re-estimation, rest                 4,040    1,317
+resolve prefix (S2, S3)             6,446    1,608   134 a symbol
+decide (S5)                         6,088    1,172   127 a symbol
+slicer (S1)                         6,332    808     132 a symbol
+configuration copies                1,706    792
+sampler                             646      29
+seam                                527      104
 input registers                     336      336     7 a symbol
-clock gates and other               48       13
-total                               72,694   11,445
+clock gates and other               64       22
+total                               67,355   10,166
 ==================================  =======  ======  ==========================
 
-The per-symbol arithmetic (twelve slicer compares, four saturated distances, two minima, two weight multiplies
-with rounding shifts, and the decide muxes) comes to about 1,190 cells a symbol. Every ASAP7 scan flop has only
-an inverted output, so each register whose value is used in true polarity costs an inverter, and the tile's
-11,445 registers bring about 13,400 inverters. These two causes account for the distance from the estimate.
+The per-symbol units (twelve slicer compares, four saturated distances, two minima, two weight multiplies with
+rounding shifts, and the decide muxes) come to about 1,140 cells a symbol, registers included. That is 54,700
+cells for the word, about twice the estimate for the whole tile, and the main cause of the distance from it.
+
+Synthesis wrote 12,582 inverters into the tile (12,614 at release 1.0.1). The power and area split of release
+1.0.1 (*Release 1.0.1: full-load power and area of the tile and the top by unit and by kind*, sections Inverters
+by place and Same-polarity probe) found that synthesis without the same-polarity rule writes the identical
+netlist, so the register polarity rule does not cause them. In the routed tile of release 1.0.1, 7,319 of the
+synthesized inverters sit inside logic and 4,421 at register pins, 2,972 of them at a register output.
+
+Release 1.1 removed the 1,288 distance registers that no later stage read and the hold multiplexers of the
+configuration copies (*Tile of release 1.1: cell area and power at equal function*, section RTL). The two changes
+took the synthesized tile from 72,699 to 70,918 cells and from 11,441 to 10,153 registers, and synthesis at the
+highest effort then mapped it in 67,359 cells and 9,309.2 um2.
 
 ==================================  =======  ======
 top unit                            cells    flops
 ==================================  =======  ======
-ring nodes, eight                   6,060    1,712
-lane controllers, eight             4,276    1,200
+ring nodes, eight                   5,923    1,712
+lane controllers, eight             4,110    1,200
 inverters into the tiles' inputs    3,305    0
 inverters into the output ports     3,134    0
 output feeders                      3,096    3,088
 input feeders                       2,712    2,704
-histogram controllers, eight        2,564    696
-logic into the SRAMs                1,010    0
-reset synchronizers                 40       14
-total                               26,197   9,414
+histogram controllers, eight        2,533    696
+logic into the SRAMs                1,011    0
+reset synchronizers                 39       14
+total                               25,863   9,414
 ==================================  =======  ======
 
-The feeders alone hold 5,760 registers, one for each bit in and out, and each needs an inverter for its
-polarity, which is 11,500 cells before any control logic.
+The feeders hold 5,792 registers, 5,760 of them one for each bit in and out, and 6,439 cells drive the tiles'
+inputs and the output ports from them. That is about 12,200 cells before any control logic.
 
 Floorplan
 ~~~~~~~~~
 
-The die is a wide rectangle of about 840 um by 170 um with the eight tiles in one row, west to east. Samples
+The die is a wide rectangle of 840 um by 216.27 um with the eight tiles in one row, west to east. Samples
 enter on the south edge, soft outputs leave on the north edge, and the ring enters on the west edge and leaves
 on the east. The width adds up as eight tiles of 92 um, four macro channels of 16 um and three plain channels
 of 4 um, which is 812 um, plus the core margins.
@@ -497,6 +514,12 @@ logic is placed around them. After detailed placement at least 95% of those regi
 column. The seam's state and tables stand beside column 0, so the loop stays within a few microns and only
 feed-forward paths span the tile. The configuration copies and the sampler sit in a band near the south edge,
 and the re-estimators in a band below the output registers, each spanning the width.
+
+The tile's height follows from its netlist. The outline holds the synthesized cells, every flop counted as its
+scan twin (10,049.3 um2 at release 1.1), with an endcap at each row end and a tap cell every 50 um along a row,
+at the starting utilization of 58%. Release 1.1 needs 711 rows of 0.27 um, so with a margin of 1.08 um at the
+south and north edges the tile is 92 um by 194.13 um. The die adds a south strip of 14.04 um and a north strip
+of 8.1 um to the tile row, which makes it about 216 um tall.
 
 ==================  ==================================================================================
 region              contents
@@ -529,6 +552,10 @@ Clock tree and budgets
 The ``core_clk`` pin is at the centre of the south edge. A balanced H-tree on M6 in the south strip drives the
 eight tile clock pins, at the centre of each tile's south edge, and from the same leaves the top's flops, which
 are delayed to match the tile's internal insertion.
+
+Inside a tile the tree starts at the clock pin. The thirteen root clock gates (the four datapath gates and the
+nine copy gates of the section Clock gating) are stacked in the rows directly above the pin, so that every gated
+tree starts where the free one does.
 
 =======================================  ==========================================================
 item                                     budget
