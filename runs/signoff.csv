@@ -5,18 +5,18 @@ dfe_tile,bench_latency_cycles,13
 dfe_tile,bench_throughput_permille,1000
 dfe_tile,bench_workload_from_ns,103
 dfe_tile,bench_workload_to_ns,1357
-dfe_tile,cell_area_um2,12035.9
-dfe_tile,core_area_um2,19028.4
-dfe_tile,die_area_um2,19449.7
+dfe_tile,cell_area_um2,10773.9
+dfe_tile,core_area_um2,17457
+dfe_tile,die_area_um2,17860
 dfe_tile,excepted_endpoints,0
 dfe_tile,exceptions,1
-dfe_tile,hold_slack_ns,0.01366
+dfe_tile,hold_slack_ns,0.003243
 dfe_tile,period_ns,0.9035
-dfe_tile,power_mw,52.3719
-dfe_tile,setup_slack_ns,0.02796
-dfe_tile,synth_cells,72699
-dfe_tile,timed_endpoints,58030
-dfe_tile,wire_length_um,684611
+dfe_tile,power_mw,44.5984
+dfe_tile,setup_slack_ns,0.014037
+dfe_tile,synth_cells,67359
+dfe_tile,timed_endpoints,51614
+dfe_tile,wire_length_um,600707
 dfe_top,bench_idle_from_ns,144
 dfe_top,bench_idle_to_ns,506
 dfe_top,bench_latency_cycles,13
