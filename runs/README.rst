@@ -161,6 +161,15 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - 0
      - 0
      - 11,882
+   * - `block-05-release-1.1.rst`_
+     - tile and top
+     - clean make signoff of release 1.1, both sign-offs pass, flat hold fails at FF
+     - +14.0 tile, +68.1 top
+     - 0
+     - +3.2 tile, +2.2 top, -0.5 flat (FF)
+     - 4 tile, 0 top
+     - 0
+     - 10,774 tile, 6,164 top
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
@@ -175,3 +184,5 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _block-03-power-area-split.rst: block-03-power-area-split.rst
 .. _block-04-mutant-redraw.rst: block-04-mutant-redraw.rst
 .. _tile-06-power-recovery.rst: tile-06-power-recovery.rst
+.. _block-05-release-1.1.rst: block-05-release-1.1.rst
+.. _tile-07-release-1.1-area.rst: tile-07-release-1.1-area.rst

@@ -8,32 +8,69 @@ feeders, a 100 MHz control ring, the histogram controllers and eight 256x32 SRAM
 
 ![dfe_top routed: eight lane tiles in one row, two SRAMs stacked beside the tiles in each of the four macro channels, the feeders and the clock trunk in the south strip](doc/images/top_routed.png)
 
-![dfe_tile routed, 92 um by 211 um](doc/images/tile_routed.png)
+![dfe_tile routed, 92 um by 194 um](doc/images/tile_routed.png)
 
-The pictures are drawn by `scripts/layout_picture.tcl` from the final DEFs of the clean build of commit `2cb018c`;
-the clean run of the release (below) rebuilt both DEFs identical byte for byte.
+The pictures are drawn by `scripts/layout_picture.tcl` from the final DEFs of release 1.1, which the clean run of
+the release (below) built.
 
-**Status: signed off, release 1.0.1.** Release 1.0.1 keeps the RTL, the flow, the limits and the layouts of
-release 1.0 and answers the mutants that survived it (section Mutants kept by the sign-off check). On the layouts
-of release 1.0, rebuilt on a new machine, `signoff run --release` passed at both levels with the new
-testbenches: `SIGNOFF PASS dfe_tile: 28 passed` (commit `8d5fb54`) and `SIGNOFF PASS dfe_top: 30 passed`
-(commit `3d5100b`), every sign-off figure equal to release 1.0's (record `runs/block-02-release-1.0.1.rst`).
-**Release 1.0.1 is declared at commit `3d5100b`**; later commits change documents and records only.
+**Status: release 1.1 candidate at commit `6c97490`, not signed off.** Release 1.1 takes power and area out of
+release 1.0.1 at the same function, cycle for cycle at every port, under the same locked limits. The tile
+registers only the two branch distances that the re-estimators read, loads its configuration copies through clock
+gates that open only while a load is under way, is synthesized at the highest effort, and has its hold repaired
+without padding. One `make signoff` run at commit `6c97490`, from a clean checkout with an empty build folder,
+HOME empty and pinned thread counts, built both levels to GDS and gave `SIGNOFF PASS dfe_tile: 27 passed` and
+`SIGNOFF PASS dfe_top: 29 passed` (record `runs/block-05-release-1.1.rst`). `signoff run --release` of the tile
+passed on that build at commit `38adb45` (`SIGNOFF PASS dfe_tile: 28 passed`). The own checks passed but one:
+the block's flat hold at FF reads -0.5 ps at one SRAM address pin of lane 3 (row in `signoff/pending`). The
+drop-in check and the hand-off had not ended, and the top's release run was not made, when this was written. So
+release 1.1 is not declared; release 1.0.1 stays the signed-off release.
 
-Release 1.0 is declared at commit `d046185`. One `make signoff` run at that commit, from a clean checkout with an
-empty build folder, HOME empty and pinned thread counts, built both levels to GDS and gave
-`SIGNOFF PASS dfe_tile: 27 passed` and `SIGNOFF PASS dfe_top: 29 passed`; every own check passed (reset,
-SLVT share, floorplan figures, bit slices, scan shift, power ratio, clock tree, flat timing in both modes at SS and
-FF, bad inputs, drop-in and wrong views), and `make handoff` wrote every view (record
-`runs/block-01-single-commit-runs.rst`, 2 h 10 min). The table below gives that run's figures. Open: the tile's
-global route ends with 2 tracks of overflow on 2 edges that the detailed router clears with no violation (record
-`runs/tile-05-column-pitch.rst`, row in `signoff/pending`; the rebuild of this release gave the same); the top's
-global route has none. Tile mutant 102 has no catching run and no closed proof.
+Open: the tile's global route ends with 4 tracks of overflow on 4 edges, which the detailed router clears with no
+violation (row in `signoff/pending`, record `runs/tile-07-release-1.1-area.rst`); the top's global route has none.
 
-**RTL freeze** is declared at commit `33bcb19`, the RTL that both layouts were built from. From here an RTL
-change needs a reason from a report, a review or a failing test.
+Release 1.0.1 is declared at commit `3d5100b` and release 1.0 at commit `d046185`. Either rebuilds from its own
+commit: check it out into a clean folder and run `make signoff` there with an empty build folder (about two and
+a half hours), which gives the layouts and figures of that release.
+
+**RTL freeze** is renewed at commit `603dca1`, the RTL of release 1.1. From here an RTL change needs a reason from
+a report, a review or a failing test.
+
+## Release 1.1 against release 1.0.1
+
+The split of release 1.0.1 by unit and by kind (record `runs/block-03-power-area-split.rst`) gave the reasons
+for each change, and record `runs/tile-07-release-1.1-area.rst` gives the layouts that led to release 1.1. Each
+figure of release 1.0.1 comes from the clean run of release 1.0 (record `runs/block-01-single-commit-runs.rst`),
+each of release 1.1 from the clean run of release 1.1.
+
+| figure | release 1.0.1 | release 1.1 | target of release 1.1 | run |
+|---|---|---|---|---|
+| tile sign-off power, bench workload, TT | 52.372 mW | 44.598 mW (-14.8%) | at most 47.1 mW | sign-off `power_mw` |
+| block standard-cell power at full load, TT | 521.137 mW | 445.869 mW (-14.4%) | at most 469.0 mW | own power check |
+| idle against full-load power | 1.93% | 2.71% | at most 15% | own power check |
+| one tile at full load, clock network apart | 61.651 mW, 5.752 mW clock | 52.341 mW, 4.986 mW clock | | own power check |
+| tile standard-cell area | 12,035.9 um2 | 10,773.9 um2 (-10.5%) | at most 10,832 um2 | sign-off `cell_area_um2` |
+| tile cells, synthesized | 72,699, 11,441 registers | 67,359, 10,153 registers | | sign-off `synth_cells`, specification section Sizes |
+| top standard-cell area | 6,350.1 um2 | 6,164.4 um2 | not above 6,350.1 um2 | sign-off `cell_area_um2` |
+| tile outline | 92 by 211.41 um, 19,449.7 um2 | 92 by 194.13 um, 17,860.0 um2 | 58% starting utilization | sign-off `die_area_um2`, own floorplan check (58.0%) |
+| top outline | 840 by 233.55 um, 196,182 um2 | 840 by 216.27 um, 181,667 um2 | from the tiles, SRAMs and channels | sign-off `die_area_um2` |
+| block power, bench workload, tiles and SRAMs (estimate) | 476.7 mW | 413.7 mW | reported | top sign-off `power_mw` |
+| tile setup / hold at sign-off | +28.0 ps / +13.7 ps | +14.0 ps / +3.2 ps | met | sign-off slack |
+| top setup / hold at sign-off | +68.9 ps / +7.0 ps | +68.1 ps / +2.2 ps | met | sign-off slack |
+| SLVT share, tile / top | 17.15% / 0% | 15.33% / 0% | not above 17.15% | own SLVT check |
+| tile global route overflow | 2 tracks on 2 edges | 4 tracks on 4 edges | none | global route log, `signoff/pending` |
+
+Every power and area target is met. The release 1.1 figures are from the clean run at `6c97490` (sign-off folders
+`tile-full` and `top-full`, own checks in `build/signoff-items`). The hold slack left at sign-off is smaller than at release 1.0.1, since the
+hold repairs no longer pad ends that already meet their 6 ps (tile) or 5 ps (top) margin.
 
 ## Targets and results
+
+This table gives the figures of release 1.0.1, the signed-off release. Release 1.1's clean run gave the figures of
+the table above, and its own checks read: clock insertion 566.7 ps SS and 351.2 ps FF, skew 53.6 and 40.3 ps, flat
+setup +13.3 ps SS, flat hold +8.2 ps SS and -0.5 ps FF (open), scan 36 of 36 chains with 90,622 flops, SLVT
+15.33% and 0%, starting utilization 58.0%, channels 4.336 um, bit slices 8,508 of 8,508, reset 0 unknown, top IR
+drop 1.61% (estimate), tile 0.46%, mutants tile 28 of 30 and 19 of 20 (27 and 16 at a release), top 29 of 30 and
+17 of 20.
 
 Every figure of this table except the mutants' comes from the clean run of `make signoff` at commit `d046185` (record
 `runs/block-01-single-commit-runs.rst`): sign-off run folders `build/signoff/tile-full` and `build/signoff/top-full`,
