@@ -20,7 +20,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dfe_top
   TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_HOLD_REPAIR_OPTIONS='$(TOP_HOLD_REPAIR_OPTIONS)' \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-gds top-signoff top-signoff-timing
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-eco top-final top-gds top-signoff top-signoff-timing
 
 top-synth: $(TOP_NETLIST)
 
@@ -73,13 +73,30 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# ECO on the routed database: delay cells at the SRAM inputs that the routes leave under the ECO's hold margin.
+# It reads the filled route and writes the database that the final stage reads, so that a change of its own
+# settings redoes only this stage and the final one.
+include flow/dfe_top/eco/settings.mk
+TOP_ECO_INPUTS = flow/dfe_top/eco/sram_hold.tcl flow/dfe_top/eco/settings.mk flow/dfe_tile/stage_report.tcl
+$(eval $(call stamp_rule,top-eco,$(TOP_ECO_INPUTS)))
+
+top-eco: $(TOP_BUILD)/eco.done
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done $(call stamp,top-eco)
+	rm -f $(TOP_RESULTS)/5_4_eco.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/dfe_top/eco/sram_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SETTINGS)
+	@test -f $(TOP_RESULTS)/5_4_eco.odb || { echo "top-eco: the ECO wrote no database"; exit 1; }
+	grep -E '^(sram_hold|\[WARNING FLW-000[12])' $(TOP_WORK)/logs/asap7/dfe_top/base/5_4_eco.log
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
 # final database, netlist and GDS for sign-off
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_TILE_GDS ?= build/tile/final/dfe_tile.gds
 
 top-final: $(TOP_BUILD)/final.done
 
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/eco.done
 	$(TOP_FLOW) do-finish
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/dfe_top.def
