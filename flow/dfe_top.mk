@@ -86,7 +86,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done $(call stamp,top-eco)
 	rm -f $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/dfe_top/eco/sram_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SETTINGS)
 	@test -f $(TOP_RESULTS)/5_4_eco.odb || { echo "top-eco: the ECO wrote no database"; exit 1; }
-	grep -E '^(sram_hold|\[WARNING FLW-000[12])' $(TOP_WORK)/logs/asap7/dfe_top/base/5_4_eco.log
+	grep -E '^(sram_hold|\[WARNING FLW-000[123])' $(TOP_WORK)/logs/asap7/dfe_top/base/5_4_eco.log
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 

@@ -4,9 +4,11 @@
 TOP_ECO_SRAM_HOLD_MARGIN := 12
 # setup slack that a padded SRAM input keeps at least, ahead of the slow corner's cost of each cell
 TOP_ECO_SETUP_FLOOR := 20
-# the delay cell that the flow's hold repair also takes, and its delay at the fast corner into one input, in ps
-TOP_ECO_HOLD_CELL := HB1xp67_ASAP7_75t_R
-TOP_ECO_HOLD_CELL_DELAY := 12
+# the cell put in front of an SRAM input, and its least delay at the fast corner into that input, in ps
+# The delay cell HB1xp67 drove the SRAM inputs at 0.46 ns of slew at SS against the constraints' 0.32 ns
+# (sign-off of the top at b29a0a1, 22 pins); BUFx2 has the drive for the pin and about the same delay.
+TOP_ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
+TOP_ECO_HOLD_CELL_DELAY := 10
 # extraction rounds: each but the last pads, the last only checks
 TOP_ECO_ROUNDS := 3
 TOP_ECO_SETTINGS = TOP_ECO_SRAM_HOLD_MARGIN=$(TOP_ECO_SRAM_HOLD_MARGIN) TOP_ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) \

@@ -166,10 +166,31 @@ set faults [llength [regexp -all -inline {bbox = } [read $in]]]
 close $in
 utl::report "sram_hold: $added cells, $faults route faults"
 
+# slew and capacitance at every new cell's output, against the constraints' limits
+set electrical 0
+foreach inst [$block getInsts] {
+  if {![string match eco_sram_hold_* [$inst getName]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    foreach check {max_slew max_capacitance} {
+      with_output_to_variable text {report_check_types -$check -violators}
+      if {[string first [get_full_name $pin] $text] >= 0} {
+        utl::warn FLW 3 "sram_hold: [get_full_name $pin] breaks its $check limit"
+        incr electrical
+      }
+    }
+  }
+}
+utl::report "sram_hold: $electrical slew or capacitance faults at the new cells"
+
 source $::env(TOP_FLOW_DIR)/../dfe_tile/stage_report.tcl
 stage_report 5_4_eco
 if {$faults > 0} {
   error "sram_hold: $faults route faults after the ECO, in $check"
+}
+if {$electrical > 0} {
+  error "sram_hold: $electrical slew or capacitance faults at the new cells"
 }
 # An input still under the margin is left to the flat timing check, which judges it; the log lists it.
 utl::report "sram_hold: $failed SRAM inputs under the margin after the ECO"
