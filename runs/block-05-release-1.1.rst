@@ -18,7 +18,7 @@ power ratio                              pass, idle 2.71% (block 445.869 mW full
 clock tree                               pass, insertion 566.7 / 351.2 ps, skew 53.6 / 40.3 ps (SS / FF)
 flat timing                              FAIL, hold -0.5 ps at FF in both modes
 bad inputs                               pass
-drop-in check, hand-off                  not ended when this record was written
+drop-in check, hand-off                  not ended: the machine was stopped first (record block-06)
 =======================================  =============================================================
 
 The one failing end is ``g_lane[3].u_hist.u_sram.u_macro/addr_in[4]``::
@@ -26,8 +26,8 @@ The one failing end is ``g_lane[3].u_hist.u_sram.u_macro/addr_in[4]``::
     g_lane[3].u_hist.u_sram.u_macro/addr_in[4] (fakeram7_256x32)  368.5  367.9   -0.5 (VIOLATED)
 
 The top's hold repair now adds no cells at ends that already meet its 5 ps margin (commit ``d2588f1``), and
-flat extraction reads this path worse than the flow's own estimate did. The next step is a hold cell on that
-net by a scripted ECO on the routed top, or a larger margin at the SRAM pins, then a new clean run.
+flat extraction reads this path worse than the flow's own estimate did. Record block-06 gives the ECO at the
+SRAM inputs that followed.
 
 ``signoff run --release`` of the tile on this build, at commit ``38adb45`` (which records both levels' figures in
 ``runs/signoff.csv``), ended ``SIGNOFF PASS dfe_tile: 28 passed``. The top's release run was not made.
