@@ -171,6 +171,16 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - 0
      - 10,774 tile, 6,164 top
 
+   * - `block-06-sram-hold-eco.rst`_
+     - tile and top
+     - ECO at the SRAM inputs; top sign-off passes, flat timing passes, drop-in fails at FF on one port
+     - +14.0 tile, +68.0 top
+     - 0
+     - +3.2 tile, +2.2 top, +2.2 flat (FF)
+     - 4 tile, 0 top
+     - 0
+     - 10,774 tile, 6,169 top
+
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
 .. _03-top-placement.rst: 03-top-placement.rst
@@ -186,3 +196,4 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _tile-06-power-recovery.rst: tile-06-power-recovery.rst
 .. _block-05-release-1.1.rst: block-05-release-1.1.rst
 .. _tile-07-release-1.1-area.rst: tile-07-release-1.1-area.rst
+.. _block-06-sram-hold-eco.rst: block-06-sram-hold-eco.rst

@@ -71,3 +71,35 @@ parasitics they read (at 14:24).
 The build folder of this second top was therefore not empty: its tile, tile sign-off and the top up to the
 filled route come from the run at ``b29a0a1``, whose inputs at those stages equal those of ``05a4dc9``. It is
 not the one clean run at one commit that a release needs.
+
+Results at ``05a4dc9``
+----------------------
+
+=======================================  ======================  =====================================================
+item                                     UTC                     result
+=======================================  ======================  =====================================================
+top to GDS, ECO and final stage redone   14:22 to 14:23          pass; 64 BUFx2 at 62 SRAM inputs
+top sign-off                             14:23 to 16:10          ``SIGNOFF PASS dfe_top: 29 passed`` (drc 6,401 s)
+own checks                               14:26 to 15:13          all pass
+drop-in check                            14:50 to 16:10          SS pass; FF FAIL on one port (below)
+refusal of wrong views                   16:10                   pass
+hand-off                                 16:10 to 16:11          pass, 17 files listed in ``MANIFEST``
+=======================================  ======================  =====================================================
+
+Top sign-off figures: cell area 6,169.03 um2 (6,164.37 before the ECO), setup +68.0 ps, hold +2.2 ps, power
+413.689 mW with the tiles and SRAMs (estimate, the SRAM's view being typical only), wire 269,838 um.
+
+Own checks: flat timing func setup +13.3 ps SS, hold +8.2 ps SS and +2.2 ps FF, shift setup +198.9 ps SS, hold
++8.2 ps SS and +2.2 ps FF; clock insertion 566.7 / 351.3 ps, skew 53.7 / 40.3 ps (SS / FF); power 445.876 mW
+full load and 12.067 mW idle, 2.71% (tile 1.44%, top alone 22.16%), 2,813,278 pins annotated, 100%; scan 36 of
+36 chains, 90,622 flops; SLVT 15.33% / 0%; starting utilization 58.0%; channels 4.336 um; bit slices 8,508 of
+8,508; reset 0 unknown outputs; every bad input refused.
+
+The drop-in check compared 11,898 port checks at each corner and failed at FF on one::
+
+    FIGURE dropin_view_difference_ps_ff +60.7 (ring_out_reset_done hold)
+    FAIL: ring_out_reset_done hold: 810.2 ps in the parent against 749.5 ps in the routed block without derates (+60.7 ps, bound 60.7)
+
+At SS the same port read +93.8 ps, within its bound. At release 1.0 this port read +35.6 ps at FF. The cause
+is not analysed yet; the drop-in check of the earlier 1.1 candidate never ended, so it is not known whether the
+ECO changed it. Row in ``signoff/pending``.

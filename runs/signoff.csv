@@ -23,7 +23,7 @@ dfe_top,bench_latency_cycles,13
 dfe_top,bench_throughput_permille,1000
 dfe_top,bench_workload_from_ns,103
 dfe_top,bench_workload_to_ns,1357
-dfe_top,cell_area_um2,6164.37
+dfe_top,cell_area_um2,6169.03
 dfe_top,core_area_um2,181660
 dfe_top,die_area_um2,181667
 dfe_top,excepted_endpoints,6956
@@ -31,8 +31,8 @@ dfe_top,exceptions,18
 dfe_top,hold_slack_ns,0.002225
 dfe_top,max_delays_ns,1.5035
 dfe_top,period_ns,0.9035
-dfe_top,power_mw,413.684
-dfe_top,setup_slack_ns,0.068116
+dfe_top,power_mw,413.689
+dfe_top,setup_slack_ns,0.067977
 dfe_top,synth_cells,25864
 dfe_top,timed_endpoints,51318
-dfe_top,wire_length_um,269335
+dfe_top,wire_length_um,269838

@@ -10,20 +10,27 @@ feeders, a 100 MHz control ring, the histogram controllers and eight 256x32 SRAM
 
 ![dfe_tile routed, 92 um by 194 um](doc/images/tile_routed.png)
 
-The pictures are drawn by `scripts/layout_picture.tcl` from the final DEFs of release 1.1, which the clean run of
-the release (below) built.
+The pictures are drawn by `scripts/layout_picture.tcl` from the final DEFs of the release 1.1 candidate at `05a4dc9`
+(record `runs/block-06-sram-hold-eco.rst`).
 
-**Status: release 1.1 candidate at commit `6c97490`, not signed off.** Release 1.1 takes power and area out of
+**Status: release 1.1 candidate at commit `05a4dc9`, not declared.** Release 1.1 takes power and area out of
 release 1.0.1 at the same function, cycle for cycle at every port, under the same locked limits. The tile
 registers only the two branch distances that the re-estimators read, loads its configuration copies through clock
 gates that open only while a load is under way, is synthesized at the highest effort, and has its hold repaired
-without padding. One `make signoff` run at commit `6c97490`, from a clean checkout with an empty build folder,
-HOME empty and pinned thread counts, built both levels to GDS and gave `SIGNOFF PASS dfe_tile: 27 passed` and
-`SIGNOFF PASS dfe_top: 29 passed` (record `runs/block-05-release-1.1.rst`). `signoff run --release` of the tile
-passed on that build at commit `38adb45` (`SIGNOFF PASS dfe_tile: 28 passed`). The own checks passed but one:
-the block's flat hold at FF reads -0.5 ps at one SRAM address pin of lane 3 (row in `signoff/pending`). The
-drop-in check and the hand-off had not ended, and the top's release run was not made, when this was written. So
-release 1.1 is not declared; release 1.0.1 stays the signed-off release.
+without padding. The top ends with a scripted ECO on its routed database, which puts a BUFx2 in front of every SRAM
+input under 12 ps of hold (record `runs/block-06-sram-hold-eco.rst`); without it the block's flat hold at FF read
+-0.5 ps at one SRAM address pin (record `runs/block-05-release-1.1.rst`), with it +2.2 ps.
+
+`make signoff` ran at commit `b29a0a1` from a clean checkout with an empty build folder and HOME empty:
+`SIGNOFF PASS dfe_tile: 27 passed`, but the top failed electrical, since the ECO's first cell, HB1xp67, drove 22
+SRAM pins over the slew limit. Commit `05a4dc9` takes BUFx2; in the same build only the ECO and the final stage of
+the top were redone, and the top's whole sign-off and every own check ran again on that layout: `SIGNOFF PASS dfe_top: 29 passed`, the other own checks pass, and the hand-off wrote its 17
+files, but the drop-in check fails at FF on one port, `ring_out_reset_done` hold, whose view reads 60.7 ps
+optimistic against a bound of 60.7 ps (row in `signoff/pending`).
+The tile's layout and sign-off are those of the run at `b29a0a1`, whose tile inputs equal those of `05a4dc9`.
+This is not the one clean run at one commit that the release needs, the release runs (`signoff run --release`)
+were not made at either level, and the idle figures of the gate mutants are not measured. So release 1.1 is not
+declared; release 1.0.1 stays the signed-off release. The integration notes still give the figures of release 1.0.
 
 Open: the tile's global route ends with 4 tracks of overflow on 4 edges, which the detailed router clears with no
 violation (row in `signoff/pending`, record `runs/tile-07-release-1.1-area.rst`); the top's global route has none.
@@ -60,17 +67,21 @@ each of release 1.1 from the clean run of release 1.1.
 | tile global route overflow | 2 tracks on 2 edges | 4 tracks on 4 edges | none | global route log, `signoff/pending` |
 
 Every power and area target is met. The release 1.1 figures are from the clean run at `6c97490` (sign-off folders
-`tile-full` and `top-full`, own checks in `build/signoff-items`). The hold slack left at sign-off is smaller than at release 1.0.1, since the
+`tile-full` and `top-full`, own checks in `build/signoff-items`); the tile's equal those of the run at `b29a0a1`.
+With the ECO at `05a4dc9` the top reads 6,169.0 um2 of cells, setup +68.0 ps, hold +2.2 ps and 413.7 mW
+(estimate), the block's standard cells 445.876 mW at full load, and its flat hold at FF +2.2 ps (record
+`runs/block-06-sram-hold-eco.rst`). The hold slack left at sign-off is smaller than at release 1.0.1, since the
 hold repairs no longer pad ends that already meet their 6 ps (tile) or 5 ps (top) margin.
 
 ## Targets and results
 
-This table gives the figures of release 1.0.1, the signed-off release. Release 1.1's clean run gave the figures of
-the table above, and its own checks read: clock insertion 566.7 ps SS and 351.2 ps FF, skew 53.6 and 40.3 ps, flat
-setup +13.3 ps SS, flat hold +8.2 ps SS and -0.5 ps FF (open), scan 36 of 36 chains with 90,622 flops, SLVT
-15.33% and 0%, starting utilization 58.0%, channels 4.336 um, bit slices 8,508 of 8,508, reset 0 unknown, top IR
-drop 1.61% (estimate), tile 0.46%, mutants tile 28 of 30 and 19 of 20 (27 and 16 at a release), top 29 of 30 and
-17 of 20.
+This table gives the figures of release 1.0.1, the signed-off release. The release 1.1 candidate gave the figures of
+the table above, and its own checks read (record `runs/block-06-sram-hold-eco.rst`, layout of `05a4dc9`): clock
+insertion 566.7 ps SS and 351.3 ps FF, skew 53.7 and 40.3 ps, flat setup +13.3 ps SS, flat hold +8.2 ps SS and
++2.2 ps FF in both modes, shift setup +198.9 ps SS, scan 36 of 36 chains with 90,622 flops, SLVT 15.33% and 0%,
+starting utilization 58.0%, channels 4.336 um, bit slices 8,508 of 8,508, reset 0 unknown, idle 2.71% of
+445.876 mW, tile IR drop 0.46%, mutants tile 28 of 30 and 19 of 20 (27 and 16 at a release), top 29 of 30 and
+17 of 20. The drop-in check passed at SS and failed at FF on `ring_out_reset_done` hold (above).
 
 Every figure of this table except the mutants' comes from the clean run of `make signoff` at commit `d046185` (record
 `runs/block-01-single-commit-runs.rst`): sign-off run folders `build/signoff/tile-full` and `build/signoff/top-full`,
@@ -185,8 +196,12 @@ review (`doc/design_review.rst`, section Mutants that survive the release 1.1 dr
 - The flat timing check reads worst slacks, which the router's timer and sta gave within 0.7 ps on the layouts
   of `a93f538`, but single port checks differed by up to 87 ps (scan outputs) between the two timers on the
   same files; the drop-in check therefore keeps sta for its flat sessions.
-- The idle figures of the gate mutants of release 1.1 (root gates, copy gates 3 and 6) are not measured, since
-  they need the routed layouts of release 1.1.
+- The idle figures of the gate mutants of release 1.1 (root gates, copy gates 3 and 6) are not measured: a run on
+  the candidate's layout was started and stopped when the top was rebuilt with the ECO's BUFx2 cells.
+- The top's ECO stage logs "0 nets routed again" in each round, because the router had already taken the wires
+  off the nets it cut (GRT-1347); its route-fault check of the whole top and the sign-off's routing, drc and lvs
+  judge the result. Its slew and capacitance guard on the cells it adds has not yet been seen to fail on a bad
+  input (the HB1xp67 layout came before the guard).
 - The proof `top-109` stands a register model in place of the histogram SRAM, whose read data after an idle edge
   holds where the macro's is unknown. The histogram takes read data only after an active edge.
 - The one-lane idle figures of the clock-gate mutants add one tile's measured rise to the block; the gate
