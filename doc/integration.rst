@@ -27,8 +27,7 @@ supply                      M8 and M9 straps, which are the supply pins of the a
 ==========================  ===============================================================================
 
 Only R0 is allowed. A mirror about the x axis would put the sample pins on the north edge and the soft
-outputs on the south edge, against the data flow of the receive path. A mirror about the y axis would make
-the ring enter on the east edge, which breaks the ring's chaining from block to block.
+outputs on the south edge, against the data flow of the receive path.
 
 The halo is the one that the top's own flow keeps around its macros (1.0 um beside them and two rows of
 0.27 um above and below them). The block's shapes reach at most 23 nm past its outline, on the metal and
@@ -169,16 +168,15 @@ chains                              clock                  length
 4k+4 to 4k+7 (tile k, k = 0 to 7)   core_clk               2,860, 2,860, 2,860 and 2,861 flops
 ==================================  =====================  =====================================
 
-Ring chaining
--------------
+Ring
+----
 
-The control ring runs from block to block: ``ring_out_valid`` and ``ring_out_data`` of one block drive
-``ring_in_valid`` and ``ring_in_data`` of the next, and a frame passes eight nodes in each block, eight ring
-cycles from entry to exit. ``ring_clk`` and ``ring_rst_n`` reach every block from the chip directly and are
-not forwarded. With blocks abutting west to east, each output pin on the east edge sits one pin step
-(0.24 um) below its input on the next block's west edge (``ring_out_valid`` two steps), so each net takes a
-short jog in the channel that the two halos leave. Each output is registered in the block and each input is
-registered on entry, so a ring net between two blocks only has to meet the 4 ns budgets below.
+Each block's control ring is its own. The chip's ring master drives ``ring_in_valid`` and ``ring_in_data`` of
+each block and takes ``ring_out_valid`` and ``ring_out_data`` back. A frame passes the block's eight nodes,
+eight ring cycles from entry to exit. The ring of one block must never drive another block, because a frame
+carries no block number and each block on its path would act on it. ``ring_clk`` and ``ring_rst_n`` reach
+every block from the chip directly. Each output is registered in the block and each input is registered on
+entry, so a ring net between the block and the ring master only has to meet the 4 ns budgets below.
 
 Port budgets
 ------------
