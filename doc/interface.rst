@@ -91,6 +91,13 @@ thirteenth cycle after it rises, when the first accepted word can appear. A ring
 ``core_clk`` may run slower than 1.1068 GHz. Every figure in core cycles stays as stated, and a command takes
 as many ring cycles as its handshake needs (see Command handshake).
 
+From the fall of ``ring_rst_n`` until three ring cycles after it rises, ``core_clk`` must run at 400 MHz or
+faster (period at most 2.5 ns), or the core domain must be in reset. The limit keeps three core periods and the
+two crossings of the handshake, each bounded to 903.5 ps, within one ring period of 10 ns. That sum reaches
+10 ns at a period of 2.73 ns, and the limit is rounded down from it for margin. The core side therefore drops
+the acknowledge of a command that the ring reset cut before the node samples it again, and it reads the shadow,
+the latched command and address, and ``DATA`` before the ring reset clears them.
+
 Ring frame
 ----------
 
@@ -143,7 +150,9 @@ bits   STATUS field     meaning
 =====  ==================  =================================================================
 code   command             effect in the core domain
 =====  ==================  =================================================================
-0, 7   none                the write is accepted and ignored: no request, status unchanged
+0, 7   none                the write is accepted and ignored: no request, status unchanged.
+                           While a command is busy the write is refused and counted like
+                           any ``CMD`` write.
 1      apply               lane configuration loads the shadow
 2      histogram read      ``RESULT`` gets the bin at ``CMD[15:8]``
 3      histogram clear     the bin at ``CMD[15:8]`` is set to 0
@@ -174,9 +183,10 @@ requests                                           outcome
 =================================================  =========================================================
 shadow, ``DATA`` or ``CMD`` write while busy       refused, counted in ``STATUS.refused``; nothing changes
 second command while one is busy                   refused and counted, the first one completes unchanged
-``CMD`` while the core domain is in reset          done and error at once, no request
-core reset while a command is busy                 the command ends with done and error; a histogram
-                                                   write already issued stays done
+``CMD`` codes 1 to 6 while the core is in reset    done and error at once, no request
+core reset while a command is busy                 in REQUEST the command ends with done and error, in
+                                                   RETURN with done. A histogram write already issued
+                                                   stays done.
 ring reset while a command is busy                 the ring side returns to reset; the core side finishes
                                                    its access and drops ``ack``; an apply that has not yet
                                                    acted never acts

@@ -96,7 +96,8 @@ The new state is ``lp = seam_level[l0]``, ``mp = seam_margin[l0]``, ``ap = seam_
 except that ``follows`` becomes 0. A taken pick rewrites symbol 47 of the previous word to level ``ap``; that
 word is one stage ahead and has not yet been output. The pick compares the summed branch distances of the two
 hypotheses for the pair, so a pick never overturns a pair that sits closer to its targets (see the Indus-DFE
-design review, case S1). Ties keep the decided pair. The pick uses the configuration of the later word.
+design review, case S1). Ties keep the decided pair. The pick's decision uses the configuration of the later
+word.
 
 Decide
 ~~~~~~
@@ -120,7 +121,8 @@ an approximation of max-log on squared distances that the reference model uses t
 
 A taken pick sets the LLRs of its two symbols: on each Gray bit where the picked level differs from the decided
 one (``ap`` against ``lp`` for symbol 47, ``c0[ap]`` against ``c0[lp]`` for symbol 0), the LLR is
-``weigh(diff, w, s[picked level])``. Bits that do not differ keep the value above.
+``weigh(diff, w, s[picked level])``. Bits that do not differ keep the value above. Symbol 47 takes the shifts
+of its own word.
 
 Re-estimation
 ~~~~~~~~~~~~~
@@ -157,9 +159,9 @@ magnitudes are forced to 0, and it adds one to the lane's flag counter. This cov
 - symbol 47 when it is low-margin and its word is not directly followed by a valid word. Its own word's
   ``theta`` decides here.
 
-A seam member of a word that directly follows, or is directly followed by, a valid word is never flagged,
-whether or not the pick is considered or taken. The tile reports the
-number of flagged symbols of each word on ``stat_flags`` with the word.
+Symbol 0 of a word that directly follows a valid word, and symbol 47 of a word that is directly followed by
+one, are never flagged, whether or not the pick is considered or taken. The tile reports the number of flagged
+symbols of each word on ``stat_flags`` with the word.
 
 Error sampler
 ~~~~~~~~~~~~~
@@ -275,8 +277,9 @@ read, clear or preload one histogram bin, and read or preload the flag counter.
 
 A command is accepted only while the node is idle. While a command is busy (from its acceptance until its
 handshake has returned to zero), every write to a shadow register, ``DATA`` or ``CMD`` is refused: it changes
-nothing and adds one to the refusal count in ``STATUS``. Reads are always served. A ``CMD`` write while the
-core domain is in reset, as the node sees it, completes at once with done and error set and sends no request.
+nothing and adds one to the refusal count in ``STATUS``. Reads are always served. A ``CMD`` write of codes 1
+to 6 while the core domain is in reset, as the node sees it, completes at once with done and error set and
+sends no request.
 
 The ring side of node ``k`` (all registers clocked by ``ring_clk``; ``ack_s`` is ``ack`` through a two-stage
 synchronizer, ``core_reset_s`` the core reset through another) has three states:
@@ -351,11 +354,12 @@ Resets
 ~~~~~~
 
 Each reset port passes through a two-stage synchronizer in its own domain. The synchronizers carry no reset,
-except each node's ``ack`` synchronizer, which the ring reset clears, so that a command accepted in the first
-ring cycle after a ring reset never sees an ``ack`` left over from the command that the reset cut. Registers use synchronous reset,
-because ASAP7 scan flops have no asynchronous reset. Valid bits, the seam state, the sampler's phase and index,
-counters, handshake state and every control register are reset. Datapath registers carry no reset and are
-qualified by valid. SRAM contents are not reset.
+except each node's ``ack`` synchronizer, which the ring reset clears. Under the core clock limit across a ring
+reset (Indus-DFE interface, section Timing at the ports), a command accepted in the first ring cycle after a
+ring reset therefore never sees an ``ack`` left over from the command that the reset cut. Registers use
+synchronous reset, because ASAP7 scan flops have no asynchronous reset. Valid bits, the seam state, the
+sampler's phase and index, counters, handshake state and every control register are reset. Datapath registers
+carry no reset and are qualified by valid. SRAM contents are not reset.
 
 The core reset is stretched so that the ring domain always sees it. With ``s2`` the synchronizer's second
 stage (1 when the port is high), the core domain's reset register ``core_reset`` and a 6-bit counter follow::
@@ -369,15 +373,16 @@ leaves reset about 50 core cycles (45 ns, more than four ring cycles) after the 
 of the port's pulse, provided the pulse spans two core edges. The tile registers ``rst_n`` once more, so its
 internal reset is one cycle later than ``core_reset``.
 
-While ``core_reset`` is high, no ``rx_`` word is accepted, ``fec_valid`` is low, words in flight are dropped,
-the lane configuration registers return to their reset values and load them into the tiles, the flag counters
-clear, the histogram controllers abandon any update or access and issue no SRAM access in any cycle in which
-``core_reset`` is high, and the core side of every handshake returns to
-idle with ``ack`` low and ``req_seen`` high. The ring side ends every busy command with done and error, and
-fails new commands the same way, until its copy of ``core_reset`` falls. The ring keeps running.
+While ``core_reset`` is high, no ``rx_`` word is accepted, words in flight are dropped, the lane configuration
+registers return to their reset values and load them into the tiles, the flag counters clear, the histogram
+controllers abandon any update or access and issue no SRAM access in any cycle in which ``core_reset`` is high,
+and the core side of every handshake returns to idle with ``ack`` low and ``req_seen`` high. ``fec_valid`` is
+low from the cycle after ``core_reset`` rises. Until its copy of ``core_reset`` falls, the ring side ends busy
+commands and fails new ones as the section Posted core-domain accesses gives. The ring keeps running.
 
-The ring reset is the synchronizer's output, not stretched. While it is high, no ring frame is accepted, the
-frames in the nodes are dropped, ``ring_out_valid`` is low from the next ring cycle on, and every ring-side register returns to its reset
+The ring reset is the synchronizer's output, not stretched. A ``ring_rst_n`` pulse must span two ``ring_clk``
+edges. While the ring reset is high, no ring frame is accepted, the frames in the nodes are dropped,
+``ring_out_valid`` is low from the next ring cycle on, and every ring-side register returns to its reset
 value: the shadows to the configuration reset values, ``RESULT`` to 0, the state to IDLE with ``req`` low.
 ``ring_out_reset_done`` is its complement. The falling request that a ring reset causes is not an apply, so the
 lanes keep their last applied configuration. The core domain keeps running and finishes any access it has begun.
@@ -389,8 +394,10 @@ Clocks and modes
 
 ``core_clk`` (1.1068 GHz, symbol rate / 48) is common to all lanes. ``ring_clk`` (100 MHz) is asynchronous to
 it. The crossings are the two reset synchronizers, each node's ``req`` and ``ack`` synchronizers, the ring copy
-of ``core_reset``, and the qualified data (shadow, latched command, address and data into the core domain; the
-core result into ``RESULT``), which hold still while the synchronized handshake that qualifies them is high.
+of ``core_reset``, and the qualified data (shadow, latched command, address and data into the core domain, and
+the core result into ``RESULT``). Under the core clock limit across a ring reset (Indus-DFE interface, section
+Timing at the ports), the qualified data hold still while the synchronized handshake that qualifies them is
+high.
 
 The modes are ``func`` and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en`` high). Scan is full, with
 four chains in each tile and four at the top. Top chain 3 holds the ring-domain registers, so no chain mixes

@@ -36,20 +36,20 @@ reason = "the four-phase request and acknowledge of each lane's posted access, a
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset.u_ring_sync.stage1_q"]
-reason = "ring_rst_n is asynchronous; it is asserted at once and released through the ring domain's reset synchronizer"
+reason = "ring_rst_n is asynchronous and is asserted and released through the ring domain's two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset.u_core_sync.stage1_q"]
-reason = "core_rst_n is asynchronous; it is asserted at once and released through the core domain's reset synchronizer"
+reason = "core_rst_n is asynchronous and is asserted and released through the core domain's two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_ctrl.result_q", "g_lane[*].u_node.address_q", "g_lane[*].u_node.thresh_q",
   "g_lane[*].u_node.theta_q", "g_lane[*].u_node.target_q", "g_lane[*].u_node.tap_q", "g_lane[*].u_node.shift_q",
   "g_lane[*].u_node.data_q", "g_lane[*].u_node.errshift_q", "g_lane[*].u_node.command_q"]
-reason = "shadow configuration, command, address and data of a posted access, and the core result, are held still while the synchronized request or acknowledge that loads them on the other side is high; the bench's config, refusal and histogram runs load them in mid-traffic"
+reason = "shadow configuration, command, address and data of a posted access, and the core result, are held still while the synchronized request or acknowledge that loads them on the other side is high, provided core_clk keeps to its lower limit across a ring reset (Indus-DFE interface, section Timing at the ports)"
 
 [[inserted]]
 hold = { scan_en = 0 }
