@@ -49,7 +49,7 @@ scheme = "qualified"
 from = ["g_lane[*].u_ctrl.result_q", "g_lane[*].u_node.address_q", "g_lane[*].u_node.thresh_q",
   "g_lane[*].u_node.theta_q", "g_lane[*].u_node.target_q", "g_lane[*].u_node.tap_q", "g_lane[*].u_node.shift_q",
   "g_lane[*].u_node.data_q", "g_lane[*].u_node.errshift_q", "g_lane[*].u_node.command_q"]
-reason = "shadow configuration, command, address and data of a posted access, and the core result, are held still while the synchronized request or acknowledge that loads them on the other side is high, provided core_clk keeps to its lower limit across a ring reset (Indus-DFE interface, section Timing at the ports)"
+reason = "shadow configuration, command, address and data of a posted access, and the core result, are held still while the synchronized request or acknowledge that loads them on the other side is high, provided core_clk keeps to its lower limit across a ring reset (Indus-DFE interface, section Timing at the ports), and the bench's config, refusal and histogram runs load them in mid-traffic"
 
 [[inserted]]
 hold = { scan_en = 0 }
