@@ -201,7 +201,8 @@ module dfe_ring_node
   end
 
   // handshake
-  // cleared by the ring reset, so a command accepted just after it never sees the cut command's ack
+  // cleared by the ring reset; with core_clk within its limit across the reset, a command accepted just after
+  // it never sees the cut command's ack
   dfe_sync u_ack_sync (
     .clk      (ring_clk),
     .clear    (ring_reset),
