@@ -73,11 +73,12 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed database: delay cells at the SRAM inputs that the routes leave under the ECO's hold margin.
+# ECO on the routed database: repeaters of their own for output ports at the end of a deep buffer tree, and delay
+# cells at the SRAM inputs that the routes leave under the ECO's hold margin.
 # It reads the filled route and writes the database that the final stage reads, so that a change of its own
 # settings redoes only this stage and the final one.
 include flow/dfe_top/eco/settings.mk
-TOP_ECO_INPUTS = flow/dfe_top/eco/sram_hold.tcl flow/dfe_top/eco/settings.mk flow/dfe_tile/stage_report.tcl
+TOP_ECO_INPUTS = flow/dfe_top/eco/sram_hold.tcl flow/dfe_top/eco/output_drivers.tcl flow/dfe_top/eco/settings.mk flow/dfe_tile/stage_report.tcl
 $(eval $(call stamp_rule,top-eco,$(TOP_ECO_INPUTS)))
 
 top-eco: $(TOP_BUILD)/eco.done
@@ -86,7 +87,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done $(call stamp,top-eco)
 	rm -f $(TOP_RESULTS)/5_4_eco.odb
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/dfe_top/eco/sram_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SETTINGS)
 	@test -f $(TOP_RESULTS)/5_4_eco.odb || { echo "top-eco: the ECO wrote no database"; exit 1; }
-	grep -E '^(sram_hold|\[WARNING FLW-000[123])' $(TOP_WORK)/logs/asap7/dfe_top/base/5_4_eco.log
+	grep -E '^(sram_hold|output_drivers|eco:|\[WARNING FLW-000[123])' $(TOP_WORK)/logs/asap7/dfe_top/base/5_4_eco.log
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 

@@ -7,7 +7,8 @@
 # the ECO's margin, and puts delay cells in front of it, while its setup slack allows one; only the new cells
 # are placed, the nets that they cut are routed again, and the fill is placed again around them. The stage
 # fails on a route fault left anywhere; an input that stays under the margin is warned of and left to the flat
-# timing check.
+# timing check. Before the SRAM rounds, output_drivers.tcl gives each output port at the end of a deep buffer
+# tree a repeater chain of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
@@ -68,6 +69,9 @@ proc net_pins {block} {
   }
   return $pins
 }
+
+# output ports at the end of a deep buffer tree first, so that the SRAM rounds extract the final routes
+source $::env(TOP_FLOW_DIR)/eco/output_drivers.tcl
 
 if {[get_lib_cells -quiet */$cell_name] eq ""} {
   error "sram_hold: no library cell $cell_name"
@@ -164,33 +168,33 @@ drt::check_drc -output_file $check
 set in [open $check]
 set faults [llength [regexp -all -inline {bbox = } [read $in]]]
 close $in
-utl::report "sram_hold: $added cells, $faults route faults"
+utl::report "eco: $added SRAM hold cells and $port_added port repeaters, $faults route faults"
 
 # slew and capacitance at every new cell's output, against the constraints' limits
 set electrical 0
 foreach inst [$block getInsts] {
-  if {![string match eco_sram_hold_* [$inst getName]]} {
+  if {![string match eco_sram_hold_* [$inst getName]] && ![string match eco_port_driver_* [$inst getName]]} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
     foreach check {max_slew max_capacitance} {
       with_output_to_variable text {report_check_types -$check -violators}
       if {[string first [get_full_name $pin] $text] >= 0} {
-        utl::warn FLW 3 "sram_hold: [get_full_name $pin] breaks its $check limit"
+        utl::warn FLW 3 "eco: [get_full_name $pin] breaks its $check limit"
         incr electrical
       }
     }
   }
 }
-utl::report "sram_hold: $electrical slew or capacitance faults at the new cells"
+utl::report "eco: $electrical slew or capacitance faults at the new cells"
 
 source $::env(TOP_FLOW_DIR)/../dfe_tile/stage_report.tcl
 stage_report 5_4_eco
 if {$faults > 0} {
-  error "sram_hold: $faults route faults after the ECO, in $check"
+  error "eco: $faults route faults after the ECO, in $check"
 }
 if {$electrical > 0} {
-  error "sram_hold: $electrical slew or capacitance faults at the new cells"
+  error "eco: $electrical slew or capacitance faults at the new cells"
 }
 # An input still under the margin is left to the flat timing check, which judges it; the log lists it.
 utl::report "sram_hold: $failed SRAM inputs under the margin after the ECO"
