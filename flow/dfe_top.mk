@@ -20,7 +20,8 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/dfe_top
   TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_HOLD_REPAIR_OPTIONS='$(TOP_HOLD_REPAIR_OPTIONS)' \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-eco top-final top-gds top-signoff top-signoff-timing
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-eco top-eco-weak-cell top-final top-gds top-signoff \
+  top-signoff-timing
 
 top-synth: $(TOP_NETLIST)
 
@@ -90,6 +91,17 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done $(call stamp,top-eco)
 	grep -E '^(sram_hold|output_drivers|eco:|\[WARNING FLW-000[123])' $(TOP_WORK)/logs/asap7/dfe_top/base/5_4_eco.log
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
+
+# The ECO's slew and capacitance guard must stop the stage when its cell is too weak for an SRAM pin: HB1xp67,
+# which drove 22 SRAM inputs at 0.46 ns against 0.32 ns at sign-off. Run on a routed top; it writes a log of its
+# own and no database.
+top-eco-weak-cell: $(TOP_BUILD)/route.done
+	! $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/dfe_top/eco/sram_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_weak_cell \
+	  $(TOP_ECO_SETTINGS) TOP_ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R > $(TOP_BUILD)/eco_weak_cell.log 2>&1
+	grep -q 'slew or capacitance faults at the new cells' $(TOP_BUILD)/eco_weak_cell.log \
+	  || { echo "FAIL: the ECO did not stop on its guard with HB1xp67"; exit 1; }
+	grep -E 'FLW-0003|^eco:' $(TOP_BUILD)/eco_weak_cell.log | head -5
+	@echo "top-eco-weak-cell: the ECO refused HB1xp67, as it must"
 
 # final database, netlist and GDS for sign-off
 TOP_FINAL = $(TOP_BUILD)/final
