@@ -6,10 +6,11 @@ GDS, a LEF abstract, Liberty timing views at three corners, a netlist with paras
 mode and power figures, all written by ``make handoff`` into ``build/handoff``. The block is placed and timed
 from these views alone and is never opened.
 
-Every figure here comes from one run: ``make signoff`` at commit ``d046185``, the commit of release 1.0, from
-a clean checkout with an empty build folder. It built both layouts, whose whole sign-off runs are ``top-full``
-and ``tile-full``, ran the project's own checks on them, the power check (``make check-power-ratio``) among
-them, then the drop-in check (``make check-dropin``) and ``make handoff``, which wrote the views. When the
+Every figure here comes from one run: ``make signoff SIGNOFF_FLAGS=--release`` at commit ``67de19c``, the
+design and flow of release 1.1, from a clean checkout with an empty build folder. It built both layouts, whose
+whole sign-off runs are ``top-full`` and ``tile-full``, ran the project's own checks on them, the power check
+(``make check-power-ratio``) among them, then the drop-in check (``make check-dropin``) and ``make handoff``,
+which wrote the views. When the
 layouts are rebuilt, the same targets write every view again, and the figures below are to be taken again from
 their logs (named in the section Views).
 
@@ -19,7 +20,7 @@ Outline and placement
 ==========================  ===============================================================================
 item                        value
 ==========================  ===============================================================================
-outline                     840.000 um by 233.550 um, origin at the lower left corner
+outline                     840.000 um by 216.270 um, origin at the lower left corner
 orientation                 R0 only
 placement halo              1.0 um on the west and east edges, 0.54 um on the south and north edges
 layers used inside          M1 to M7 for signals, blocked over the whole outline in the abstract
@@ -74,7 +75,7 @@ the only supply pins of the abstract.
 =====  ===========  =====  =========  ================================================  ======
 layer  direction    width  pitch      first straps                                      count
 =====  ===========  =====  =========  ================================================  ======
-M8     horizontal   1.6    21.6 um    VSS at y = 3.2 to 4.8, VDD at y = 6.4 to 8.0       11 each
+M8     horizontal   1.6    21.6 um    VSS at y = 3.2 to 4.8, VDD at y = 6.4 to 8.0       10 each
 M9     vertical     1.6    21.6 um    VSS at x = 7.2 to 8.8, VDD at x = 10.4 to 12.0     39 each
 =====  ===========  =====  =========  ================================================  ======
 
@@ -87,9 +88,9 @@ within the rest of the 3%.
 ================================  =====  =====  ======================================================
 drop                              VDD    VSS    run
 ================================  =====  =====  ======================================================
-inside a tile                     0.56%  0.52%  sign-off ``tile-full``
-inside the block, tiles included  1.75%  1.40%  sign-off ``top-full`` (estimate: 1.0 mW for each SRAM)
-left to the chip                  1.25%  1.60%  3% less the block's own drop
+inside a tile                     0.46%  0.37%  sign-off ``tile-full``
+inside the block, tiles included  1.61%  1.30%  sign-off ``top-full`` (estimate: 1.0 mW for each SRAM)
+left to the chip                  1.39%  1.70%  3% less the block's own drop
 ================================  =====  =====  ======================================================
 
 Clocks
@@ -110,12 +111,12 @@ driving the pin.
 corner  ``core_clk`` insertion, nominal   ``ring_clk`` insertion, nominal   ``core_clk`` flat, late, with
         (views)                           (views)                           OCV (own clock tree check)
 ======  ================================  ================================  ==============================
-SS      405.8 to 472.8 ps                 508.0 to 542.1 ps                 516.2 ps, skew 45.2 ps
-TT      307.5 to 363.0 ps                 378.4 to 421.4 ps                 not run
-FF      251.5 to 301.1 ps                 301.3 to 347.2 ps                 330.6 ps, skew 45.8 ps
+SS      447.8 to 521.7 ps                 494.3 to 528.7 ps                 566.7 ps, skew 53.7 ps
+TT      342.0 to 398.2 ps                 375.9 to 404.6 ps                 not run
+FF      277.5 to 326.5 ps                 302.8 to 330.9 ps                 351.3 ps, skew 40.3 ps
 ======  ================================  ================================  ==============================
 
-The latest ``core_clk`` sink at SS and TT is an SRAM clock pin, so the upper ends there rest on the SRAM's
+The latest ``core_clk`` sink at every corner is an SRAM clock pin, so the upper ends rest on the SRAM's
 typical-only model and are estimates. The insertion cap is ``core_clk``'s. ``ring_clk`` serves the ring
 nodes only, asynchronous to the core clock, and its ports' 4 ns budgets count from its own mean arrival.
 
@@ -127,9 +128,9 @@ registers):
 corner  ``core_clk``          ``ring_clk``
         late / early          late / early
 ======  ====================  ====================
-SS      451.9 / 434.9 ps      536.5 / 515.6 ps
-TT      343.1 / 330.7 ps      409.7 / 393.7 ps
-FF      280.3 / 270.5 ps      332.5 / 319.3 ps
+SS      490.1 / 471.5 ps      524.0 / 499.5 ps
+TT      371.6 / 358.0 ps      400.8 / 382.2 ps
+FF      302.8 / 292.0 ps      325.9 / 311.0 ps
 ======  ====================  ====================
 
 Resets
@@ -157,15 +158,15 @@ Scan is full, with 36 chains and one enable, ``scan_en``. Shift runs both clocks
 high. In functional mode ``scan_en`` must be held low, and the delivered constraints hold it so by case
 analysis. Chain 3 holds the ring-domain registers and is clocked by ``ring_clk``; every other chain is on
 ``core_clk``, so no chain mixes clocks. The lengths are those of the stitched layouts (the top's placement
-log and the tile's, commit ``d046185``). The own scan shift check flushed all 36 chains, 100,926 flops, on
-netlists written from both layouts.
+log and the tile's). The own scan shift check flushed all 36 chains, 90,622 flops, on netlists written from
+both layouts.
 
 ==================================  =====================  =====================================
 chains                              clock                  length
 ==================================  =====================  =====================================
-0, 1, 2 (top)                       core_clk               2,305, 2,296 and 3,081 flops
+0, 1, 2 (top)                       core_clk               2,298, 2,303 and 3,081 flops
 3 (top)                             ring_clk               1,716 flops
-4k+4 to 4k+7 (tile k, k = 0 to 7)   core_clk               2,860, 2,860, 2,860 and 2,861 flops
+4k+4 to 4k+7 (tile k, k = 0 to 7)   core_clk               2,538, 2,538, 2,538 and 2,539 flops
 ==================================  =====================  =====================================
 
 Ring
@@ -257,18 +258,18 @@ reset's synchronizer, because the view's arc for it counts from the clock pin:
 ======  ===================  ===================
 corner  ``core_rst_n``       ``ring_rst_n``
 ======  ===================  ===================
-SS      432.9 ps             513.8 ps
-TT      327.8 ps             393.9 ps
-FF      266.8 ps             320.4 ps
+SS      482.4 ps             501.2 ps
+TT      364.4 ps             383.7 ps
+FF      295.6 ps             312.4 ps
 ======  ===================  ===================
 
 Power
 -----
 
-Power is from the power check (``make check-power-ratio`` at commit ``d046185``) on the routed netlists of the
+Power is from the power check (``make check-power-ratio`` at commit ``67de19c``) on the routed netlists of the
 sign-off runs ``top-full`` and ``tile-full`` with their TT parasitics, at TT. Full load is the testbench's
 sustained workload and idle its idle run, each over the window that the run names (103 to 1,357 ns and 144 to
-506 ns), and all 3,050,975 pins took their activity from the run. The block has one supply, so each figure is
+506 ns), and all 2,813,294 pins took their activity from the run. The block has one supply, so each figure is
 the VDD rail's. The table gives the standard cells alone, in mW, with the clock network's share apart. One tile
 is the mean of the eight, and the top alone is the block less its eight tiles.
 
@@ -277,16 +278,16 @@ level                       full load  of it,    idle    of it,    idle
                                        clock             clock     against
                                                                    full load
 ==========================  =========  ========  ======  ========  =========
-block, tiles included       521.137    53.139    10.052  3.606     1.93%
-one tile                    61.651     5.752     0.525   0.091     0.85%
-top alone                   27.930     7.126     5.855   2.875     20.96%
+block, tiles included       445.877    47.371    12.067  6.096     2.71%
+one tile                    52.341     4.986     0.756   0.382     1.44%
+top alone                   27.149     7.482     6.018   3.041     22.16%
 ==========================  =========  ========  ======  ========  =========
 
-The idle limit of 15% is the block's, which the check passed at 1.93%. The check gives leakage for the block
-only, 1.528 mW at full load and 2.077 mW idle, both within the figures above. The eight SRAMs add 25.155 mW at
+The idle limit of 15% is the block's, which the check passed at 2.71%. The check gives leakage for the block
+only, 1.243 mW at full load and 1.708 mW idle, both within the figures above. The eight SRAMs add 25.146 mW at
 full load and 24.850 mW idle, 1.031 mW of each being leakage (the macro group of the check's power report).
-These rest on the SRAM's typical-only model and are estimates. With them the block takes 546.292 mW at full
-load and 34.903 mW idle.
+These rest on the SRAM's typical-only model and are estimates. With them the block takes 471.023 mW at full
+load and 36.917 mW idle.
 
 ``make handoff`` reads the same two logs through the make variable ``HANDOFF_POWER_LOGS`` (full load first)
 into ``power/dfe_top_power.txt``. Without them it stops with the name of the missing log and writes no figure.
@@ -317,15 +318,17 @@ bound that the script states for each corner. What the views cannot carry at a p
 
 The bound was set on the layouts of ``a93f538``, whose largest difference at a port, output hold aside, was
 20.3 ps at SS (the tiles' scan inputs, hold) and 11.6 ps at FF (the tiles' scan outputs, setup), with a quarter
-added for rebuilt layouts: 25 ps at SS and 15 ps at FF. On the layouts of ``d046185`` the largest such
-difference is 22.3 ps at SS and 10.1 ps at FF, at the same ports. Output hold is allowed 4% of the output's
-late clock-to-output delay on top. The longest such delay, 1,695.5 ps at SS and 903.6 ps at FF
-(``ring_out_reset_done``, which crosses the die), read 61.0 ps and 35.6 ps optimistic, within 3.6% and 3.9% of
-it, the ordinary difference included.
+added for rebuilt layouts: 25 ps at SS and 15 ps at FF. On the layouts of release 1.1 the largest such
+difference is 21.1 ps at SS (the scan inputs, hold) and 8.3 ps at FF (the scan outputs, setup). Output hold is
+allowed 4% of the output's late clock-to-output delay on top. The longest such delay, 1,364.1 ps at SS and
+762.0 ps at FF (``ring_out_reset_done``, which crosses the die on a repeater chain of its own), read 40.5 ps and
+23.2 ps optimistic, 3.0% of it at both corners, the ordinary difference included. The widest output hold
+difference against its bound is at ``ring_out_data[5]``, 42.3 ps at SS against 52.9 ps and 24.0 ps at FF
+against 31.4 ps.
 
 The variation column of the results gives how far the block's own derates move each port. The parent must
-cover it with its own margin at the block's ports, since the views cannot: at SS up to 89.8 ps at an input
-(the ring inputs, whose insertion is the longest) and 56.9 ps at an output.
+cover it with its own margin at the block's ports, since the views cannot: at SS up to 94.2 ps at an input
+(the ring inputs, whose insertion is the longest) and 41.1 ps at an output.
 
 The check passed at both corners (``make check-dropin``, on the views of ``make handoff`` and the sign-off
 runs ``top-full`` and ``tile-full``). Each row gives the worst slack of the group in the routed block with
@@ -338,18 +341,18 @@ At SS, in ps:
 =======================  =====  ============  ============  ==================  =========  =====
 ports                    check  routed slack  parent slack  parent less routed  variation  view
 =======================  =====  ============  ============  ==================  =========  =====
-``rx_data``              setup  135.8         193.0         +57.3               +60.6      -3.9
-``rx_data``              hold   35.5          101.5         +73.8               +57.7      +16.8
-``fec_data``             setup  243.9         262.0         +18.5               +8.7       +10.3
-``fec_data``             hold   123.8         139.1         +19.3               +8.4       +11.3
-``ring_in_data``         setup  5125.6        5221.6        +96.1               +89.8      +7.9
-``ring_in_data``         hold   41.2          101.0         +69.2               +66.9      +3.0
-``ring_out_data``        setup  5783.9        5781.7        -5.2                +9.0       -14.0
-``ring_out_data``        hold   107.2         148.8         +48.1               +8.1       +40.3
-``scan_in``              hold   39.5          104.2         +75.3               +63.6      +22.3
-``scan_out``             setup  529.7         533.9         +9.8                +12.2      -19.1
-``ring_out_reset_done``  hold   968.1         1080.5        +112.4              +51.4      +61.0
-``core_rst_n``           setup  536.6         539.3         +2.7                +1.7       +1.0
+``rx_data``              setup  204.3         261.9         +58.1               +60.5      -3.1
+``rx_data``              hold   40.4          110.5         +73.0               +58.1      +15.3
+``fec_data``             setup  202.0         220.3         +18.3               +10.6      +7.8
+``fec_data``             hold   108.1         125.6         +23.1               +9.9       +15.5
+``ring_in_data``         setup  5003.1        5109.7        +106.6              +94.2      +15.2
+``ring_in_data``         hold   61.3          128.9         +71.5               +65.5      +6.5
+``ring_out_data``        setup  5803.3        5799.8        -9.8                +8.0       -17.0
+``ring_out_data``        hold   113.1         160.1         +49.2               +7.6       +42.3
+``scan_in``              hold   41.1          109.5         +76.6               +61.3      +21.1
+``scan_out``             setup  516.6         518.2         +10.9               +12.9      -15.0
+``ring_out_reset_done``  hold   757.6         838.4         +80.8               +40.3      +40.5
+``core_rst_n``           setup  540.8         542.9         +2.1                +1.6       +0.5
 =======================  =====  ============  ============  ==================  =========  =====
 
 At FF, in ps:
@@ -357,21 +360,22 @@ At FF, in ps:
 =======================  =====  ============  ============  ==================  =========  =====
 ports                    check  routed slack  parent slack  parent less routed  variation  view
 =======================  =====  ============  ============  ==================  =========  =====
-``rx_data``              setup  328.5         363.7         +35.3               +34.8      +1.0
-``rx_data``              hold   13.7          48.5          +38.5               +34.3      +4.5
-``fec_data``             setup  331.5         338.7         +7.3                +4.6       +3.0
-``fec_data``             hold   60.0          72.7          +13.9               +4.4       +9.8
-``ring_in_data``         setup  5558.2        5611.2        +53.0               +50.3      +3.1
-``ring_in_data``         hold   14.0          50.6          +41.1               +39.6      +1.7
-``ring_out_data``        setup  5873.2        5873.5        +2.3                +4.8       -6.4
-``ring_out_data``        hold   59.5          83.9          +27.0               +4.5       +22.6
-``scan_in``              hold   16.0          50.5          +39.0               +38.1      +7.4
-``scan_out``             setup  666.4         670.7         -5.5                +5.7       -10.1
-``ring_out_reset_done``  hold   498.0         560.2         +62.2               +26.6      +35.6
-``core_rst_n``           setup  570.0         570.9         +0.9                +0.8       +0.1
+``rx_data``              setup  359.9         395.1         +35.3               +35.3      +0.4
+``rx_data``              hold   13.4          50.8          +39.2               +35.0      +4.3
+``fec_data``             setup  312.4         319.8         +7.4                +5.4       +2.1
+``fec_data``             hold   53.1          66.8          +15.9               +5.2       +12.2
+``ring_in_data``         setup  5504.1        5560.3        +56.2               +52.0      +4.4
+``ring_in_data``         hold   16.3          55.9          +41.4               +38.8      +2.7
+``ring_out_data``        setup  5892.6        5890.5        -4.3                +3.8       -7.8
+``ring_out_data``        hold   51.8          78.1          +27.3               +3.7       +24.0
+``scan_in``              hold   3.4           43.0          +40.6               +36.8      +7.0
+``scan_out``             setup  661.7         661.3         +3.2                +5.9       -8.3
+``ring_out_reset_done``  hold   382.9         426.6         +43.7               +20.5      +23.2
+``core_rst_n``           setup  571.1         571.8         +0.7                +0.7       +0.0
 =======================  =====  ============  ============  ==================  =========  =====
 
-All 11,900 timed port checks were compared at each corner. No port is timed in one and not in the other.
+All 11,898 timed port checks were compared at each corner, ``scan_en`` being held constant in the functional
+mode and left out. No port is timed in one and not in the other.
 
 ``make check-dropin-wrong-view`` runs the same parent at SS on two wrong views, and each must fail. With the
 arcs of ``rx_data[100]`` removed from the SS view, the comparison fails with
@@ -383,7 +387,7 @@ What rests on estimates
 -----------------------
 
 - Every figure through the SRAM, whose view is typical only: the SRAMs' power, the block's IR drop (1.0 mW
-  taken for each SRAM) and the upper end of the ``core_clk`` insertion at SS and TT, whose latest sink is an
+  taken for each SRAM) and the upper end of the ``core_clk`` insertion at every corner, whose latest sink is an
   SRAM clock pin. No port arc of the views passes through an SRAM.
 - The SRAMs' layout, which the GDS leaves as an empty cell.
 - The IR drop left to the chip, which rests on M9 fed along every strap, where the bumps will feed it at

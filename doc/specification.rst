@@ -428,7 +428,9 @@ named in its commit message.
 Release 1.1 changed the tile's RTL for the two largest items of the power and area split of release 1.0.1 that
 the function allows to go. S6 and S7 register only the two branch distances that the gather reads, and every
 configuration copy loads through a root clock gate of its own instead of a hold multiplexer on the gated clock.
-The freeze is renewed at commit ``603dca1``, which holds the RTL of release 1.1. No RTL file has changed after it.
+The freeze is renewed at commit ``603dca1``, which holds the RTL of release 1.1. After it only one comment has
+changed, on the ring node's ``ack`` synchronizer at commit ``973810f``, to name the core clock limit across a ring
+reset, and no logic.
 
 Implementation plan
 -------------------

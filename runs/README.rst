@@ -180,6 +180,15 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
      - 4 tile, 0 top
      - 0
      - 10,774 tile, 6,169 top
+   * - `block-07-port-drivers.rst`_
+     - tile and top
+     - port repeaters in the top's ECO; release run of make signoff, both sign-offs pass, every own check and the drop-in pass
+     - +14.0 tile, +68.0 top
+     - 0
+     - +3.2 tile, +2.2 top, +2.2 flat (FF)
+     - 4 tile, 0 top
+     - 0
+     - 10,774 tile, 6,170 top
 
 .. _01-first-synthesis.rst: 01-first-synthesis.rst
 .. _02-tile-placement.rst: 02-tile-placement.rst
@@ -197,3 +206,4 @@ they are 24 to 34 ps and 47 to 55 ps (record top-07). Record top-06's leaf of 30
 .. _block-05-release-1.1.rst: block-05-release-1.1.rst
 .. _tile-07-release-1.1-area.rst: tile-07-release-1.1-area.rst
 .. _block-06-sram-hold-eco.rst: block-06-sram-hold-eco.rst
+.. _block-07-port-drivers.rst: block-07-port-drivers.rst

@@ -10,129 +10,113 @@ feeders, a 100 MHz control ring, the histogram controllers and eight 256x32 SRAM
 
 ![dfe_tile routed, 92 um by 194 um](doc/images/tile_routed.png)
 
-The pictures are drawn by `scripts/layout_picture.tcl` from the final DEFs of the release 1.1 candidate at `05a4dc9`
-(record `runs/block-06-sram-hold-eco.rst`).
+The pictures are drawn by `scripts/layout_picture.tcl` from the final DEFs of the release run of release 1.1 at
+`67de19c` (record `runs/block-07-port-drivers.rst`).
 
-**Status: release 1.1 candidate at commit `05a4dc9`, not declared.** Release 1.1 takes power and area out of
-release 1.0.1 at the same function, cycle for cycle at every port, under the same locked limits. The tile
+**Status: release 1.1 is declared, on the design and flow of commit `67de19c`.** Release 1.1 takes power and area
+out of release 1.0.1 at the same function, cycle for cycle at every port, under the same locked limits. The tile
 registers only the two branch distances that the re-estimators read, loads its configuration copies through clock
 gates that open only while a load is under way, is synthesized at the highest effort, and has its hold repaired
-without padding. The top ends with a scripted ECO on its routed database, which puts a BUFx2 in front of every SRAM
-input under 12 ps of hold (record `runs/block-06-sram-hold-eco.rst`); without it the block's flat hold at FF read
--0.5 ps at one SRAM address pin (record `runs/block-05-release-1.1.rst`), with it +2.2 ps.
+without padding. The top ends with a scripted ECO on its routed database (`flow/dfe_top/eco`). It gives
+`ring_out_reset_done`, which the flow had hung 19 buffers deep in the ring reset's tree, a repeater chain of its
+own (record `runs/block-07-port-drivers.rst`), and puts a BUFx2 in front of every SRAM input under 12 ps of hold
+(record `runs/block-06-sram-hold-eco.rst`).
 
-`make signoff` ran at commit `b29a0a1` from a clean checkout with an empty build folder and HOME empty:
-`SIGNOFF PASS dfe_tile: 27 passed`, but the top failed electrical, since the ECO's first cell, HB1xp67, drove 22
-SRAM pins over the slew limit. Commit `05a4dc9` takes BUFx2; in the same build only the ECO and the final stage of
-the top were redone, and the top's whole sign-off and every own check ran again on that layout: `SIGNOFF PASS dfe_top: 29 passed`, the other own checks pass, and the hand-off wrote its 17
-files, but the drop-in check fails at FF on one port, `ring_out_reset_done` hold, whose view reads 60.7 ps
-optimistic against a bound of 60.7 ps (row in `signoff/pending`).
-The tile's layout and sign-off are those of the run at `b29a0a1`, whose tile inputs equal those of `05a4dc9`.
-This is not the one clean run at one commit that the release needs, the release runs (`signoff run --release`)
-were not made at either level, and the idle figures of the gate mutants are not measured. So release 1.1 is not
-declared; release 1.0.1 stays the signed-off release. The integration notes still give the figures of release 1.0.
+`make signoff SIGNOFF_FLAGS=--release` ran at commit `67de19c` from a clean checkout with an empty build folder and
+HOME empty, from 03:18 to 05:46 UTC (record `runs/block-07-port-drivers.rst`). Both sign-off runs were release
+runs: `SIGNOFF PASS dfe_tile: 28 passed` and `SIGNOFF PASS dfe_top: 30 passed`. Every own check passed, the drop-in
+check passed at SS and FF and refused both wrong views, and the hand-off wrote its 17 files. The commits after
+`67de19c` change documents, run records, the pending list, one make target that runs the ECO on a bad input, and
+the line number in one mutant proof's case, which the ring node's new comment had moved; none of them changes a
+layout or a sign-off result. Release 1.0.1 is declared at commit `3d5100b` and release 1.0 at commit `d046185`.
+Each release rebuilds from its own commit: check it out into a clean folder and run `make signoff` there with an
+empty build folder (two and a half hours on this machine for release 1.1).
 
 Open: the tile's global route ends with 4 tracks of overflow on 4 edges, which the detailed router clears with no
 violation (row in `signoff/pending`, record `runs/tile-07-release-1.1-area.rst`); the top's global route has none.
 
-Release 1.0.1 is declared at commit `3d5100b` and release 1.0 at commit `d046185`. Either rebuilds from its own
-commit: check it out into a clean folder and run `make signoff` there with an empty build folder (about two and
-a half hours), which gives the layouts and figures of that release.
-
-**RTL freeze** is renewed at commit `603dca1`, the RTL of release 1.1. From here an RTL change needs a reason from
-a report, a review or a failing test.
+**RTL freeze** is renewed at commit `603dca1`, the RTL of release 1.1. After it only one comment has changed
+(`973810f`), and no logic. From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Release 1.1 against release 1.0.1
 
 The split of release 1.0.1 by unit and by kind (record `runs/block-03-power-area-split.rst`) gave the reasons
 for each change, and record `runs/tile-07-release-1.1-area.rst` gives the layouts that led to release 1.1. Each
 figure of release 1.0.1 comes from the clean run of release 1.0 (record `runs/block-01-single-commit-runs.rst`),
-each of release 1.1 from the clean run of release 1.1.
+each of release 1.1 from the release run at `67de19c` (record `runs/block-07-port-drivers.rst`).
 
 | figure | release 1.0.1 | release 1.1 | target of release 1.1 | run |
 |---|---|---|---|---|
 | tile sign-off power, bench workload, TT | 52.372 mW | 44.598 mW (-14.8%) | at most 47.1 mW | sign-off `power_mw` |
-| block standard-cell power at full load, TT | 521.137 mW | 445.869 mW (-14.4%) | at most 469.0 mW | own power check |
+| block standard-cell power at full load, TT | 521.137 mW | 445.877 mW (-14.4%) | at most 469.0 mW | own power check |
 | idle against full-load power | 1.93% | 2.71% | at most 15% | own power check |
 | one tile at full load, clock network apart | 61.651 mW, 5.752 mW clock | 52.341 mW, 4.986 mW clock | | own power check |
 | tile standard-cell area | 12,035.9 um2 | 10,773.9 um2 (-10.5%) | at most 10,832 um2 | sign-off `cell_area_um2` |
 | tile cells, synthesized | 72,699, 11,441 registers | 67,359, 10,153 registers | | sign-off `synth_cells`, specification section Sizes |
-| top standard-cell area | 6,350.1 um2 | 6,164.4 um2 | not above 6,350.1 um2 | sign-off `cell_area_um2` |
+| top standard-cell area | 6,350.1 um2 | 6,169.8 um2 | not above 6,350.1 um2 | sign-off `cell_area_um2` |
 | tile outline | 92 by 211.41 um, 19,449.7 um2 | 92 by 194.13 um, 17,860.0 um2 | 58% starting utilization | sign-off `die_area_um2`, own floorplan check (58.0%) |
 | top outline | 840 by 233.55 um, 196,182 um2 | 840 by 216.27 um, 181,667 um2 | from the tiles, SRAMs and channels | sign-off `die_area_um2` |
 | block power, bench workload, tiles and SRAMs (estimate) | 476.7 mW | 413.7 mW | reported | top sign-off `power_mw` |
 | tile setup / hold at sign-off | +28.0 ps / +13.7 ps | +14.0 ps / +3.2 ps | met | sign-off slack |
-| top setup / hold at sign-off | +68.9 ps / +7.0 ps | +68.1 ps / +2.2 ps | met | sign-off slack |
+| top setup / hold at sign-off | +68.9 ps / +7.0 ps | +68.0 ps / +2.2 ps | met | sign-off slack |
 | SLVT share, tile / top | 17.15% / 0% | 15.33% / 0% | not above 17.15% | own SLVT check |
 | tile global route overflow | 2 tracks on 2 edges | 4 tracks on 4 edges | none | global route log, `signoff/pending` |
 
-Every power and area target is met. The release 1.1 figures are from the clean run at `6c97490` (sign-off folders
-`tile-full` and `top-full`, own checks in `build/signoff-items`); the tile's equal those of the run at `b29a0a1`.
-With the ECO at `05a4dc9` the top reads 6,169.0 um2 of cells, setup +68.0 ps, hold +2.2 ps and 413.7 mW
-(estimate), the block's standard cells 445.876 mW at full load, and its flat hold at FF +2.2 ps (record
-`runs/block-06-sram-hold-eco.rst`). The hold slack left at sign-off is smaller than at release 1.0.1, since the
+Every power and area target is met. The hold slack left at sign-off is smaller than at release 1.0.1, since the
 hold repairs no longer pad ends that already meet their 6 ps (tile) or 5 ps (top) margin.
 
 ## Targets and results
 
-This table gives the figures of release 1.0.1, the signed-off release. The release 1.1 candidate gave the figures of
-the table above, and its own checks read (record `runs/block-06-sram-hold-eco.rst`, layout of `05a4dc9`): clock
-insertion 566.7 ps SS and 351.3 ps FF, skew 53.7 and 40.3 ps, flat setup +13.3 ps SS, flat hold +8.2 ps SS and
-+2.2 ps FF in both modes, shift setup +198.9 ps SS, scan 36 of 36 chains with 90,622 flops, SLVT 15.33% and 0%,
-starting utilization 58.0%, channels 4.336 um, bit slices 8,508 of 8,508, reset 0 unknown, idle 2.71% of
-445.876 mW, tile IR drop 0.46%, mutants tile 28 of 30 and 19 of 20 (27 and 16 at a release), top 29 of 30 and
-17 of 20. The drop-in check passed at SS and failed at FF on `ring_out_reset_done` hold (above).
-
-Every figure of this table except the mutants' comes from the clean run of `make signoff` at commit `d046185` (record
-`runs/block-01-single-commit-runs.rst`): sign-off run folders `build/signoff/tile-full` and `build/signoff/top-full`,
-figures in `runs/signoff.csv`, and the own checks' logs in `build/signoff-items`. The bench figures are those
-that the sign-off's bench check printed in that run. Timing is at SS (0.63 V, 100 C) for setup and every corner
-for hold, with 5% OCV and 27/8 ps of uncertainty. Figures that rest on the SRAM's typical-only model (top power,
-top IR drop) are estimates.
+Every figure of this table except the mutants' comes from the release run of `make signoff` at commit `67de19c`
+(record `runs/block-07-port-drivers.rst`): sign-off run folders `build/signoff/tile-full` and
+`build/signoff/top-full`, and the own checks' logs in `build/signoff-items`. The bench figures are those that
+the sign-off's bench check printed in that run. Timing is at SS (0.63 V, 100 C) for setup and every corner for
+hold, with 5% OCV and 27/8 ps of uncertainty. Figures that rest on the SRAM's typical-only model (top power,
+top IR drop, the upper end of the insertion) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained eight-lane workload | 1000 per mille | 1000 | bench `workload` |
 | port-to-port latency | at most 16 cycles | 13 | bench `workload` |
-| tile setup / hold, routed, extracted | met | +28.0 ps / +13.7 ps (FF) | tile sign-off |
-| top setup / hold, routed, on the tile's views | met | +68.9 ps / +7.0 ps (FF) | top sign-off |
-| flat timing across both levels, both modes | met | func: setup +31.3 ps SS, hold +23.8 ps SS, +6.6 ps FF; shift: setup +161.0 ps SS, hold +23.8 ps SS, +6.6 ps FF | own flat timing check |
-| clock insertion from `core_clk`, all registers and SRAMs, flat | at most 595 ps | 516.2 ps SS, 330.6 ps FF | own clock tree check |
-| clock skew, all registers and SRAMs of the block, flat | at most 100 ps | 45.2 ps SS, 45.8 ps FF | own clock tree check |
-| port registers against their clock's mean | within 30 ps | tile 19.3 ps, top 18.2 ps (worst corner, FF) | sign-off clocks |
-| clock slew at registers, TT | at most 60 ps | tile 51.8 ps, top 25.5 ps | sign-off clocks |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.56% VDD, 0.52% VSS; top 1.75% VDD, 1.40% VSS, tiles included (estimate) | sign-off ir |
-| idle against full-load power, standard cells | at most 15% | 1.93%: block 521.1 mW at full load, 10.1 mW idle (one tile 0.85%, top alone 20.96%), all 3,050,975 pins annotated, TT, SRAMs left out | own power check |
-| power, bench workload | reported | tile 52.4 mW; block 476.7 mW, eight tiles and SRAMs included (estimate) | sign-off power |
-| SLVT share, each level | at most 35% | tile 17.15%, top 0% | own SLVT check |
+| tile setup / hold, routed, extracted | met | +14.0 ps / +3.2 ps (FF) | tile sign-off |
+| top setup / hold, routed, on the tile's views | met | +68.0 ps / +2.2 ps (FF) | top sign-off |
+| flat timing across both levels, both modes | met | func: setup +13.3 ps SS, hold +8.2 ps SS, +2.2 ps FF; shift: setup +198.1 ps SS, hold +8.2 ps SS, +2.2 ps FF | own flat timing check |
+| clock insertion from `core_clk`, all registers and SRAMs, flat | at most 595 ps | 566.7 ps SS, 351.3 ps FF | own clock tree check |
+| clock skew, all registers and SRAMs of the block, flat | at most 100 ps | 53.7 ps SS, 40.3 ps FF | own clock tree check |
+| port registers against their clock's mean | within 30 ps | tile 21.9 ps (SS), top 23.6 ps (TT), worst corner of each | sign-off clocks |
+| clock slew at registers, TT | at most 60 ps | tile 49.0 ps, top 25.5 ps | sign-off clocks |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.46% VDD, 0.37% VSS; top 1.61% VDD, 1.30% VSS, tiles included (estimate) | sign-off ir |
+| idle against full-load power, standard cells | at most 15% | 2.71%: block 445.877 mW at full load, 12.067 mW idle (one tile 1.44%, top alone 22.16%), all 2,813,294 pins annotated, TT, SRAMs left out | own power check |
+| power, bench workload | reported | tile 44.6 mW; block 413.7 mW, eight tiles and SRAMs included (estimate) | sign-off power |
+| SLVT share, each level | at most 35% | tile 15.33%, top 0% | own SLVT check |
 | tile starting utilization | 58% | 58.0% | own floorplan check |
 | plain channels between tiles | at most 10 um | 4.336 um | own floorplan check |
-| bit-slice, column registers in their column | at least 95% | 100.0% (9,796 of 9,796, routed) | own bit-slice check |
-| die area (goal) | tile at most 19,450 um2, top at most 196,200 um2 | 19,449.7 um2, 196,182 um2 | sign-off goals |
-| scan chains flushed, netlists from both layouts | 36 of 36 | 36 of 36; 100,926 flops (tile alone 4 of 4, 11,441) | own scan shift check |
+| bit-slice, column registers in their column | at least 95% | 100.0% (8,508 of 8,508, routed) | own bit-slice check |
+| die area (goal) | tile at most 19,450 um2, top at most 196,200 um2 | 17,860.0 um2, 181,667 um2 | sign-off goals |
+| scan chains flushed, netlists from both layouts | 36 of 36 | 36 of 36; 90,622 flops (tile alone 4 of 4, 10,153) | own scan shift check |
 | no control output unknown after reset, four-state | 0 | 0 | own reset check |
-| line / branch coverage | at least 90% | top 99.7% / 99.6%; tile 100% / 100% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 29 of 30, 16 of 20 with the tile's own testbench (28 of 30, 16 of 20 at a release); top 29 of 30, 17 of 20; the rest listed below | sign-off mutants, function checks and release runs of release 1.0.1 |
+| line / branch coverage | at least 90% | top 99.7% / 99.5%; tile 100% / 100% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 27 of 30, 16 of 20; top 29 of 30, 17 of 20 (release runs, the design's own bench alone); the rest listed below | sign-off mutants |
 | router violations, DRC deck, LVS | 0 | 0, 0, pass at both levels | sign-off routing, drc, lvs |
-| global route overflow before detailed routing | none | top 0; tile 2 tracks on 2 edges (open) | global route logs of the run, records `top-08`, `tile-05` |
-| hand-off views drop in, port timing against the routed block | within 25 ps SS, 15 ps FF | pass: 11,900 port checks at each corner, within 22.3 ps (SS) and 10.1 ps (FF), output hold within 4% of its clock-to-output delay; two wrong views refused | own drop-in check |
+| global route overflow before detailed routing | none | top 0; tile 4 tracks on 4 edges (open) | global route logs of the run, records `tile-07`, `block-07` |
+| hand-off views drop in, port timing against the routed block | within 25 ps SS, 15 ps FF | pass: 11,898 port checks at each corner, widest view difference +42.3 ps (SS) and +24.0 ps (FF), both at output hold of `ring_out_data[5]` within 25 or 15 ps and 4% of its clock-to-output delay, others within 21.1 ps (SS) and 8.3 ps (FF); two wrong views refused | own drop-in check |
 
-The size check of the sign-off command passes at 72,314 tile and 26,214 top cells (limits 81,000 and 48,000).
-Against the requirements' estimates the design is larger:
+The size check of the sign-off command passes at 67,164 tile and 25,859 top cells, buffers and ties aside
+(limits 81,000 and 48,000). Against the requirements' estimates the design is larger:
 
 | level | estimate | measured | cause |
 |---|---|---|---|
-| tile | about 27,000 cells | 72,314 | about 1,190 cells of per-symbol arithmetic a symbol, and an inverter for most of the 11,441 registers, since every ASAP7 scan flop has only an inverted output; re-estimators at their least count, 4 |
-| top | about 16,000 cells | 26,214 | 5,760 feeder registers, one a port bit, each with its inverter, before the ring nodes and controllers |
+| tile | about 27,000 cells | 67,164 | the per-symbol arithmetic of 48 symbols (specification, section Sizes), and an inverter for most of the 10,153 registers, since every ASAP7 scan flop has only an inverted output; re-estimators at their least count, 4 |
+| top | about 16,000 cells | 25,859 | 5,760 feeder registers, one a port bit, each with its inverter, before the ring nodes and controllers |
 
 The specification's section Sizes gives the cells of every unit, counted on the synthesized netlists.
 
 ## Hand-off
 
 `make handoff` writes the delivery into `build/handoff` from the routed databases and sign-off runs of both
-levels, and `doc/integration.rst` is the chip owner's manual for it. In the clean run of commit `d046185` it
+levels, and `doc/integration.rst` is the chip owner's manual for it. In the release run at commit `67de19c` it
 wrote 17 files with a checksum list (`MANIFEST`); the views it needs are built first for the drop-in check, which
-took 34 minutes of that run:
+took 40 minutes of that run:
 
 | view | file |
 |---|---|
@@ -178,15 +162,18 @@ copy) redraws the mutants. With the tile's own testbench counted, the tile catch
 control, and the top 29 of 30 and 17 of 20. The design's own bench alone, as at a release, catches 27 of 30 and
 16 of 20 at the tile (tile 13, 97 and 108 fail only `tile_reset`). The new tile run `tile_short_reset` catches
 tile 102, which makes 19 of 20 at the tile. The survivors of this draw are below, with their reasoning in the design
-review (`doc/design_review.rst`, section Mutants that survive the release 1.1 draw). Nothing is left open.
+review (`doc/design_review.rst`, section Mutants that survive the release 1.1 draw). Nothing is left open. The
+idle figures come from `make check-gate-mutant-power` on the layouts of the release run at `67de19c`, whose
+unmutated block read 445.877 mW at full load and 12.067 mW idle, as the power check of that run did (record
+`runs/block-07-port-drivers.rst`).
 
 | mutant | change | evidence |
 |---|---|---|
 | tile 10 | seam alternate level resets to 0 | proof `tile-10` |
-| tile 14 | copy gate 3 always open, copy 3 loads in every cycle | proof `tile-14`; idle power with that gate open (copy-gate-3 variant, not yet measured) |
-| tile 90 | `loading` stuck high, root clock gates never close | idle power with the root gates open (root-gates variant, not yet measured) |
+| tile 14 | copy gate 3 always open, copy 3 loads in every cycle | proof `tile-14`; idle power 2.71% to 2.75% of full load with one lane's copy gate 3 open (3.08% with all eight) |
+| tile 90 | `loading` stuck high, root clock gates never close | idle power 2.71% to 6.59% with one lane's root gates open (33.78% with all eight) |
 | tile 102 | sample valid ignores the reset | fails `tile_short_reset` |
-| top 14 | lane 5's copy gate 6 test enable stuck high | proof `top-14`; idle power (copy-gate-6 variant, not yet measured) |
+| top 14 | lane 5's copy gate 6 test enable stuck high | proof `top-14`; idle power 2.71% to 2.74% with one lane's copy gate 6 held open by its test enable (3.01% with all eight) |
 | top 94 | lane 5's node takes the idle branch in the unused state code | proof `top-94` |
 | top 98 | lane 0's re-estimation always active, root clock gates never close | as tile 90 |
 | top 109 | lane 1's saturated count gets bit 10 forced to 1, which it already has | proof `top-109` |
@@ -196,20 +183,21 @@ review (`doc/design_review.rst`, section Mutants that survive the release 1.1 dr
 - The flat timing check reads worst slacks, which the router's timer and sta gave within 0.7 ps on the layouts
   of `a93f538`, but single port checks differed by up to 87 ps (scan outputs) between the two timers on the
   same files; the drop-in check therefore keeps sta for its flat sessions.
-- The idle figures of the gate mutants of release 1.1 (root gates, copy gates 3 and 6) are not measured: a run on
-  the candidate's layout was started and stopped when the top was rebuilt with the ECO's BUFx2 cells.
-- The top's ECO stage logs "0 nets routed again" in each round, because the router had already taken the wires
-  off the nets it cut (GRT-1347); its route-fault check of the whole top and the sign-off's routing, drc and lvs
-  judge the result. Its slew and capacitance guard on the cells it adds has not yet been seen to fail on a bad
-  input (the HB1xp67 layout came before the guard).
+- The top's ECO stage logs "0 nets routed again" in each SRAM round, because the router had already taken the
+  wires off the nets it cut (GRT-1347); its route-fault check of the whole top and the sign-off's routing, drc
+  and lvs judge the result. Its slew and capacitance guard stopped the stage with 21 faults when made to put
+  HB1xp67 in front of the SRAM inputs (`make top-eco-weak-cell`, record `runs/block-07-port-drivers.rst`).
+- The ECO's port repeaters stand on the straight line from the tree's root to the port's buffer and are then
+  legalized; they are not placed for the shortest delay, and their count follows only from the distance.
 - The proof `top-109` stands a register model in place of the histogram SRAM, whose read data after an idle edge
   holds where the macro's is unknown. The histogram takes read data only after an active edge.
 - The one-lane idle figures of the clock-gate mutants add one tile's measured rise to the block; the gate
   edits were simulated in all eight lanes, not in one.
 - The mutant proofs start both copies from one identical state; independent power-up states are not proven.
-- The drop-in check now leaves out `scan_en`, which the functional constraints hold constant. On the release
-  1.0.1 build it passed at SS and FF with 11,898 port checks a corner and refused both wrong views (record
-  `runs/block-02-release-1.0.1.rst`); the table's drop-in figures are release 1.0's, with `scan_en` compared.
+- The drop-in check leaves out `scan_en`, which the functional constraints hold constant.
+- The drop-in check's allowance for output hold, 4% of the late clock-to-output delay on top of its bound, was
+  set from measured layouts and is not derived from the kit's capacitance ranges. A port at the end of a deep
+  buffer tree exceeded it (record `runs/block-07-port-drivers.rst`), and the ECO now bounds that depth.
 
 ## Using the repository
 
