@@ -218,6 +218,7 @@ the tile's own testbench beside the top's.
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, every own check, the hand-off and its drop-in check, in stages of lanes with a log per item in `build/signoff-items`; `SIGNOFF_FLAGS=--release` after a recording run |
 | `make check-*` | the project's own checks (reset, SLVT share, floorplan figures, bit slices, scan shift, clock tree, flat timing, power ratio, bad inputs, drop-in) |
 | `make check-mutant-proofs` | proofs that the mutants listed above change no output after reset; `check-mutant-proofs-bad` shows one that does |
+| `make top-eco-weak-cell` | the top's ECO on its routed database with HB1xp67 at the SRAM inputs, which the ECO's slew guard must refuse |
 | `make check-gate-mutant-power` | idle power with the clock-gate mutants applied to the routed netlists (needs the sign-off folders) |
 | `make handoff` | the hand-off views of the routed block in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, power figures); see the integration notes |
 
