@@ -67,7 +67,7 @@ hold repairs no longer pad ends that already meet their 6 ps (tile) or 5 ps (top
 
 ## Targets and results
 
-Every figure of this table except the mutants' comes from the release run of `make signoff` at commit `67de19c`
+Every figure of this table comes from the release run of `make signoff` at commit `67de19c`
 (record `runs/block-07-port-drivers.rst`): sign-off run folders `build/signoff/tile-full` and
 `build/signoff/top-full`, and the own checks' logs in `build/signoff-items`. The bench figures are those that
 the sign-off's bench check printed in that run. Timing is at SS (0.63 V, 100 C) for setup and every corner for
